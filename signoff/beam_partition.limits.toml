@@ -38,3 +38,9 @@ name = ["clk_sample"]
 modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.75]
+
+# OUTLINE, FIXED AT RTL FREEZE
+# 1,610.40 by 555.66 um: the routed cells at 56% of the core less the memories
+[[goal]]
+figure = "die_area_um2"
+max = 894835

@@ -98,3 +98,9 @@ max = 16800
 [[goal]]
 figure = "bench_turnaround_cycles"
 max = 40000
+
+# OUTLINE, FIXED AT RTL FREEZE
+# 2,940.96 by 2,336.04 um, aspect 1.26: four partitions with their channels and the top's column
+[[goal]]
+figure = "die_area_um2"
+max = 6870201
