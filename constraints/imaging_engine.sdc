@@ -30,6 +30,10 @@ if {$sdc_mode eq "shift"} {
 } else {
     # the functional modes run with test mode off, so every reset passes its synchronizer
     set_case_analysis 0 [get_ports test_mode]
+    # The tester holds the scan enable low in the functional modes, so its
+    # tree into every scan flop of both levels carries a constant there. It
+    # is timed in shift, where it is held high and the chains are clocked.
+    set_case_analysis 0 [get_ports scan_en]
 }
 
 # GRADE
@@ -124,5 +128,24 @@ if {$sdc_mode ne "shift"} {
         set_max_delay 8.0 -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
         # no hold check on a synchronized crossing
         set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+    }
+} else {
+    # In shift the scan enable selects every scan flop's scan input, so a
+    # crossing into a register's data pin captures nothing that a chain
+    # shifts. Those data pins keep their functional bound and lose the hold
+    # check, while the chains' own crossings through the lockup latches stay
+    # timed. The registers are those of both levels where the netlist holds
+    # them, as in a flat timing run; the top alone has none in clk_sample.
+    foreach {from to} {clk_sample clk_core clk_core clk_sample clk_reg clk_core clk_core clk_reg} {
+        set data_pins [lmap pin [all_registers -clock [get_clocks $to] -edge_triggered -data_pins] {
+            expr {[string match */D [get_full_name $pin]] ? $pin : [continue]}
+        }]
+        if {[llength $data_pins] == 0} {
+            continue
+        }
+        # held words and synchronized toggles into data pins
+        set_max_delay 8.0 -ignore_clock_latency -from [get_clocks $from] -to $data_pins
+        # no hold check on a synchronized crossing
+        set_false_path -hold -from [get_clocks $from] -to $data_pins
     }
 }
