@@ -380,28 +380,36 @@ pair of adjacent live rays brackets reads as no path.
 
 Surface node. Pixels just below the surface lie in cells whose upper node row
 is above it, where no ray of the metal march passes. So that they interpolate
-on metal times from both node rows, not across the change of speed, the node
-just above the surface in each column is written together with the first node
-below it, from the vertical gradient of the metal time field, which is the
-metal row time times ``vz``. For node column ``j`` of a refracted grid let
-``k1 = (zs[2j] + 1023) >> 10`` be the first node row at or below the surface
+on metal times from both node rows, not across the change of speed, the two
+nodes above the surface node in each column are written together with it,
+from the vertical gradient of the metal time field, which is the metal row
+time times ``vz``. The surface node is the first node row at least 4 rows
+below the surface, because on the surface itself the receive fan has not yet
+spread. A surface exactly on a node row would otherwise leave the 16 rows below
+it without any receive time. For node column ``j`` of a refracted grid let
+``k1 = (zs[2j] + 1279) >> 10``, which is 1 to 5 since ``zs`` is at most 4,064
 (``k1 = 0`` for every column of a water-only grid). Each ray carries
 ``dtv = (METAL_ROW_TIME * vz) >> 14`` (Q.8 per row), and the deposition writes
 node (``k``, ``j``) as follows:
 
-- ``k < k1 - 1``: 0xFFFF, whatever the pair.
-- ``k = k1 - 1``: nothing; this node is written with node (``k1``, ``j``).
-- ``k >= k1``: as above. When ``k = k1 >= 1`` the node (``k1 - 1``, ``j``)
-  is written right after it, as 0xFFFF when node (``k1``, ``j``) is 0xFFFF,
-  and otherwise as ``clamp((T - 16 * dtv_j) >> 8, 0, 0xFFFE)``, with ``T`` the
-  interpolated time before its shift and
-  ``dtv_j = dtv_l + (((dtv_h - dtv_l) * f) >>> 8)`` from the same pair and
-  fraction.
+- ``k < k1 - 2``: 0xFFFF, whatever the pair.
+- ``k = k1 - 1`` or ``k = k1 - 2``: nothing; these nodes are written with node
+  (``k1``, ``j``).
+- ``k >= k1``: as above. When ``k = k1`` the nodes (``k1 - u``, ``j``) for
+  ``u = 1`` and then, where ``k1 >= 2``, ``u = 2`` are written right after it,
+  as 0xFFFF when node (``k1``, ``j``) is 0xFFFF, and otherwise as
+  ``clamp((T - 16 * u * dtv_j) >> 8, 0, 0xFFFE)``, with ``T`` the interpolated
+  time before its shift and ``dtv_j = dtv_l + (((dtv_h - dtv_l) * f) >>> 8)``
+  from the same pair and fraction.
 
-Every node is so written exactly once per march. Extending each ray backwards
-along its metal direction was rejected, because rays near the critical angle
-run almost level in the metal and, traced back, land many lines to the side,
-out of the fan order that the deposition relies on.
+Every node is so written exactly once per march. The margin of 4 rows keeps the
+upward extrapolation within 20 rows. A margin of 16 rows would cover somewhat more
+pixels just below the surface, but it extrapolates up to 32 rows, and the
+error of a straight vertical step grows with that distance, so many more of
+those pixels would get a receive time more than two samples wrong. Extending
+each ray backwards along its metal direction was rejected, because rays near
+the critical angle run almost level in the metal and, traced back, land many
+lines to the side, out of the fan order that the deposition relies on.
 
 Grids. Angle sources write the transmit grids (metal-path grid for angles 0 to
 7 with refraction, interface grid for 8 to 10 in water only). Element sources
