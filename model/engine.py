@@ -310,8 +310,8 @@ def metal_points(xc, tc, zc, tan, dt, dtv=0):
 
 
 def first_metal_rows(profile_zs):
-    """k1 of each node column: the first node row at or below the surface."""
-    return [(profile_zs[2 * j] + 1023) >> 10 for j in range(NODE_COLUMNS)]
+    """k1 of each node column: the first node row at least 4 rows below the surface."""
+    return [(profile_zs[2 * j] + 1279) >> 10 for j in range(NODE_COLUMNS)]
 
 
 def deposit(rays, first_rows=None):
@@ -323,17 +323,20 @@ def deposit(rays, first_rows=None):
     for k in range(NODE_ROWS):
 
         def write(j, time, dtv):
-            # node row k1 - 1 is written with node row k1, from the pair's vertical gradient
+            # node rows k1 - 1 and k1 - 2 are written with node row k1, from the pair's vertical gradient
             k1 = first_rows[j]
-            if k < k1 - 1:
+            if k < k1 - 2:
                 nodes[16 * k + j] = NO_PATH
             elif k >= k1:
                 nodes[16 * k + j] = NO_PATH if time is None else min(time >> 8, TIME_MAX)
-                if k == k1 and k1 >= 1:
-                    if time is None:
-                        nodes[16 * (k - 1) + j] = NO_PATH
-                    else:
-                        nodes[16 * (k - 1) + j] = clamp((time - 16 * dtv) >> 8, 0, TIME_MAX)
+                if k == k1:
+                    for up in (1, 2):
+                        if k - up < 0:
+                            continue
+                        if time is None:
+                            nodes[16 * (k - up) + j] = NO_PATH
+                        else:
+                            nodes[16 * (k - up) + j] = clamp((time - 16 * up * dtv) >> 8, 0, TIME_MAX)
 
         ptr = 0
         previous = None
