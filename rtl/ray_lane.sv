@@ -177,6 +177,7 @@ module ray_lane #(
   logic signed [29:0] delta;             // th - tl, or dtv_h - dtv_l
   logic [28:0]        low;               // tl, or dtv_l
   logic signed [30:0] upper_base;        // tl - 16 dtv_j
+  logic signed [30:0] second_base;       // tl - 32 dtv_j
   logic [21:0]        surface_dtv;       // 16 dtv_j
   logic               divide_clk;
   logic               acc_clk;
@@ -231,10 +232,11 @@ module ray_lane #(
   end
 
   always_ff @(posedge pass_clk) begin
-    delta      <= dtv_pass ? 30'(signed'({1'b0, interp_high_dtv[owner]}) - signed'({1'b0, low_dtv}))
-                           : 30'(signed'({1'b0, interp_high_t[owner]}) - signed'({1'b0, low_t}));
-    low        <= dtv_pass ? 29'(low_dtv) : low_t;
-    upper_base <= 31'(low_t) - 31'(surface_dtv);
+    delta       <= dtv_pass ? 30'(signed'({1'b0, interp_high_dtv[owner]}) - signed'({1'b0, low_dtv}))
+                            : 30'(signed'({1'b0, interp_high_t[owner]}) - signed'({1'b0, low_t}));
+    low         <= dtv_pass ? 29'(low_dtv) : low_t;
+    upper_base  <= 31'(low_t) - 31'(surface_dtv);
+    second_base <= 31'(low_t) - 31'({surface_dtv, 1'b0});
   end
 
   // NODE VALUES
@@ -242,13 +244,17 @@ module ray_lane #(
   // dtv_j, which lies between the two rays' dtv.
   logic [29:0]        time_value;        // T lies between tl and th, so it is never negative
   logic signed [22:0] upper_value;       // (T - 16 dtv_j) >>> 8
+  logic signed [22:0] second_value;      // (T - 32 dtv_j) >>> 8
   logic [15:0]        node_value;
   logic [15:0]        upper_node;
+  logic [15:0]        second_node;
 
-  assign time_value  = 30'(low) + 30'(acc_next >>> 8);
-  assign upper_value = 23'((upper_base + 31'(acc_next >>> 8)) >>> 8);
-  assign node_value  = (time_value[29:8] >= 22'h00FFFE) ? 16'hFFFE : time_value[23:8];
-  assign upper_node  = upper_value[22] ? 16'd0 : (upper_value[21:0] >= 22'h00FFFE) ? 16'hFFFE : upper_value[15:0];
+  assign time_value   = 30'(low) + 30'(acc_next >>> 8);
+  assign upper_value  = 23'((upper_base + 31'(acc_next >>> 8)) >>> 8);
+  assign second_value = 23'((second_base + 31'(acc_next >>> 8)) >>> 8);
+  assign node_value   = (time_value[29:8] >= 22'h00FFFE) ? 16'hFFFE : time_value[23:8];
+  assign upper_node   = upper_value[22] ? 16'd0 : (upper_value[21:0] >= 22'h00FFFE) ? 16'hFFFE : upper_value[15:0];
+  assign second_node  = second_value[22] ? 16'd0 : (second_value[21:0] >= 22'h00FFFE) ? 16'hFFFE : second_value[15:0];
 
   always_ff @(posedge surface_clk) begin
     surface_dtv <= {time_value[17:0], 4'd0};
@@ -268,6 +274,7 @@ module ray_lane #(
       logic        result_valid;
       logic [15:0] result_node;
       logic [15:0] result_upper;
+      logic [15:0] result_second;
 
       assign idle[l] = !(march_busy || deposit_busy);
 
@@ -280,8 +287,9 @@ module ray_lane #(
       );
 
       always_ff @(posedge result_clk) begin
-        result_node  <= node_value;
-        result_upper <= upper_node;
+        result_node   <= node_value;
+        result_upper  <= upper_node;
+        result_second <= second_node;
       end
 
       always_ff @(posedge clk or negedge rst_n) begin
@@ -349,6 +357,7 @@ module ray_lane #(
         .interp_done     (interp_done[l]),
         .interp_node     (result_node),
         .interp_upper    (result_upper),
+        .interp_second   (result_second),
         .write_req       (write_req[l]),
         .write_node      (write_node[8*l +: 8]),
         .write_data      (write_data[16*l +: 16]),

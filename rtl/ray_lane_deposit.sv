@@ -23,7 +23,7 @@ module ray_lane_deposit (
   // interpolation of a node by the unit shared with another lane
   output logic               interp_start,    // pulse: a node of the pair is to be interpolated
   output logic               interp_hold,     // the lane still needs the unit's values
-  output logic               interp_surface,  // the node above the surface follows: dtv first
+  output logic               interp_surface,  // the nodes above the surface follow: dtv first
   output logic signed [27:0] interp_near,     // node x less the lower point's x, n >= 0
   output logic signed [27:0] interp_far,      // node x less the higher point's x, m <= 0
   output logic [28:0]        interp_low_t,
@@ -33,6 +33,7 @@ module ray_lane_deposit (
   input  logic               interp_done,     // level: the node values are ready
   input  logic [15:0]        interp_node,
   input  logic [15:0]        interp_upper,
+  input  logic [15:0]        interp_second,
 
   // node writes
   output logic               write_req,
@@ -45,14 +46,14 @@ module ray_lane_deposit (
   output logic               busy
 );
 
-  typedef enum logic [2:0] {IDLE, PAIR, DIVIDE, NODE, UPPER, FILL} state_t;
+  typedef enum logic [2:0] {IDLE, PAIR, DIVIDE, NODE, UPPER, SECOND, FILL} state_t;
 
   state_t     state;
   logic [3:0] row;
   logic       last;                      // the current ray is the last of its source
   logic       filling;                   // the columns left after the last ray
   logic       early;                     // the next source's first ray came during the fill
-  logic       upper_path;                // the node above the surface row is no path
+  logic       upper_path;                // the nodes above the surface row are no path
   logic [4:0] head;                      // next node column of this row
   logic [4:0] ring [15];                 // the same of the rows after it, in turn
 
@@ -127,15 +128,17 @@ module ray_lane_deposit (
   // SURFACE RULE
   logic [2:0]        k1;
   logic signed [4:0] above;              // row - k1
-  logic              far_above;          // above row k1 - 1: no path
-  logic              skip;               // row k1 - 1, written with row k1
-  logic              at_surface;         // row k1 >= 1: the node above follows
+  logic              far_above;          // above row k1 - 2: no path
+  logic              skip;               // rows k1 - 1 and k1 - 2, written with row k1
+  logic              at_surface;         // row k1 >= 1: the nodes above follow
+  logic              two_above;          // k1 >= 2: row k1 - 2 follows as well
 
   assign k1         = water_only ? 3'd0 : surface_row[3 * column +: 3];
   assign above      = 5'(row) - 5'(k1);
-  assign far_above  = above < -5'sd1;
-  assign skip       = above == -5'sd1;
+  assign far_above  = above < -5'sd2;
+  assign skip       = (above == -5'sd1) || (above == -5'sd2);
   assign at_surface = (above == 5'sd0) && (k1 != 3'd0);
+  assign two_above  = k1[2:1] != 2'd0;
 
   // INTERPOLATION
   // The pair's points hold while the shared unit forms a node.
@@ -158,6 +161,7 @@ module ray_lane_deposit (
   logic gap_write;
   logic node_write;
   logic upper_write;
+  logic second_write;
   logic to_upper;
   logic bump;
   logic rotate;
@@ -174,12 +178,15 @@ module ray_lane_deposit (
   assign to_upper    = gap_write && at_surface;
   assign node_write  = (state == NODE) && slot_free;
   assign upper_write = (state == UPPER) && slot_free;
-  assign bump        = (column_due && !interpolate && !at_surface) || (node_write && !at_surface) || upper_write;
+  assign second_write = (state == SECOND) && slot_free;
+  assign bump        = (column_due && !interpolate && !at_surface) || (node_write && !at_surface)
+                     || (upper_write && !two_above) || second_write;
   assign rotate      = ((state == PAIR) && !in_range) || ((state == FILL) && ptr[4]);
   assign fill_end    = (state == FILL) && ptr[4] && (row == 4'd15);
 
   assign interp_start = interpolate;
-  assign interp_hold  = (state == DIVIDE) || (state == NODE) || ((state == UPPER) && !upper_path);
+  assign interp_hold  = (state == DIVIDE) || (state == NODE)
+                     || (((state == UPPER) || (state == SECOND)) && !upper_path);
 
   assign record_ready = !next_valid;
 
@@ -201,7 +208,7 @@ module ray_lane_deposit (
         next_valid <= 1'b0;
       end
 
-      if (gap_write || node_write || upper_write) begin
+      if (gap_write || node_write || upper_write || second_write) begin
         write_req <= 1'b1;
       end else if (write_grant) begin
         write_req <= 1'b0;
@@ -251,6 +258,11 @@ module ray_lane_deposit (
           end
         end
         UPPER: begin
+          if (slot_free) begin
+            state <= two_above ? SECOND : filling ? FILL : PAIR;
+          end
+        end
+        SECOND: begin
           if (slot_free) begin
             state <= filling ? FILL : PAIR;
           end
@@ -312,7 +324,7 @@ module ray_lane_deposit (
 
   clock_gate u_write_gate (
     .clk     (clk),
-    .enable  (gap_write || node_write || upper_write),
+    .enable  (gap_write || node_write || upper_write || second_write),
     .test_en (test_en),
     .gclk    (write_clk)
   );
@@ -420,8 +432,9 @@ module ray_lane_deposit (
   always_ff @(posedge write_clk) begin
     write_element <= source_element;
     write_index   <= source_index;
-    write_node    <= {upper_write ? 4'(row - 4'd1) : row, column};
-    write_data    <= (gap_write || (upper_write && upper_path)) ? 16'hFFFF : node_write ? interp_node : interp_upper;
+    write_node    <= {upper_write ? 4'(row - 4'd1) : second_write ? 4'(row - 4'd2) : row, column};
+    write_data    <= (gap_write || ((upper_write || second_write) && upper_path)) ? 16'hFFFF
+                   : node_write ? interp_node : upper_write ? interp_upper : interp_second;
   end
 
   assign busy = (state != IDLE) || write_req;

@@ -55,13 +55,15 @@ module ray_marcher #(
   assign angle_count  = mode ? 5'd3 : 5'd8;
 
   // SURFACE ROWS
-  // Node column j lies on line 2j, and its first node row at or below the
-  // surface is ceil(zs / 1024).
+  // Node column j lies on line 2j. Its surface node row k1 is the first at
+  // least 4 rows below the surface, (zs + 1279) >> 10, so that the receive
+  // fan has spread at k1 even when the surface lies exactly on a node row.
   logic [47:0] surface_row;
 
   always_comb begin
     for (int j = 0; j < 16; j++) begin
-      surface_row[3 * j +: 3] = {1'b0, profile[24 * j + 10 +: 2]} + 3'(profile[24 * j +: 10] != 10'd0);
+      surface_row[3 * j +: 3] = {1'b0, profile[24 * j + 10 +: 2]} + 3'd1
+                              + 3'(profile[24 * j + 8 +: 2] == 2'b11 && profile[24 * j +: 8] != 8'd0);
     end
   end
 

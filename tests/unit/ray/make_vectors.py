@@ -19,6 +19,7 @@ CASES = {
     'steep_refracted': ('steep', False),
     'steep_water': ('steep', True),
     'deep_refracted': ('deep', False),
+    'node_row_refracted': ('node_row', False),
 }
 
 

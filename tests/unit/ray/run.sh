@@ -10,7 +10,7 @@ mkdir -p "$build"
 
 refracted="gentle_refracted steep_refracted deep_refracted random_2_refracted random_10_refracted random_11_refracted"
 python3 "$here/make_vectors.py" "$build/vectors"
-more="random_0_refracted random_4_refracted random_6_refracted random_23_refracted random_5_water"
+more="random_0_refracted random_4_refracted random_6_refracted random_23_refracted random_5_water node_row_refracted"
 python3 "$here/make_vectors.py" "$build/vectors" random_2_refracted random_10_refracted random_11_refracted random_13_water $more
 
 rtl="$rtl_dir/ray_marcher.sv $rtl_dir/ray_lane.sv $rtl_dir/ray_lane_march.sv $rtl_dir/ray_lane_refract.sv

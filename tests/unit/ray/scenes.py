@@ -42,4 +42,5 @@ PROFILES = {
     'gentle': [round(64 * (40 + 0.25 * l + 0.012 * (l - 16) ** 2)) for l in range(32)],
     'steep': [round(64 * (8 + 1.7 * l)) for l in range(32)],
     'deep': [4064] * 32,
+    'node_row': [0] * 8 + [1024] * 16 + [2048] * 8,
 }
