@@ -253,16 +253,24 @@ Found during verification
      - medium
      - Every such write is a loop over constant indices.
      - The mutant check's run with no mutant on, at both levels.
+   * - 20
+     - A deserializer that never drops ``sample_valid`` leaves every capture
+       waiting for a low sample, so none reports ready and no shot is
+       requested. The record timeout counts from the request and never starts,
+       and the frame stalls with ``busy`` set and no error status.
+     - medium
+     - The sequencer abandons the frame when the captures are not all ready
+       at the arming time-out of the specification (Acquisition), longer than
+       a whole record, and sets ``STATUS.arm_timeout``. The next frame arms
+       again. The partition is unchanged.
+     - ``+test=stuck_valid`` (on the RTL before the fix the flag is still clear
+       60,000 cycles after the run starts).
 
 Open weaknesses
 ---------------
 
 These were found by reasoning or by the unit engineers and are not fixed:
 
-- A deserializer that never drops ``sample_valid`` stalls the frame before its
-  next shot request, since the record timeout counts from the request and not
-  from the arming. The integration notes require ``sample_valid`` low between
-  records.
 - A partition accepts its first ``px_valid`` no earlier than 10 cycles after
   ``px_start``. The transmit interpolator waits 16, and an assertion in the
   partition watches the rule.

@@ -153,6 +153,7 @@ address name                access reset     use
                                              or abandon, the stream's drain not included),
                                              bit 1 ``timeout``, bit 2
                                              ``sample_fault``, bit 3 ``table_reject``,
+                                             bit 4 ``arm_timeout``,
                                              bits 31:16 completed frames (r)
 0x02    ``WATER_ROW_TIME``  rw     0xACF9    one-way time across a row in water, Q8.8 of 1/64 sample
 0x03    ``METAL_ROW_TIME``  rw     0x2B64    the same in metal
@@ -193,6 +194,9 @@ record not complete in time                  frame abandoned, ``STATUS.timeout``
                                              until ``RECORD_TIMEOUT`` cycles after its
                                              acknowledge, so a late shot's record cannot start
                                              the next frame
+``sample_valid`` not low after an arming     frame abandoned at the arming time-out of the
+                                             specification, ``STATUS.arm_timeout``, with no
+                                             request; the next frame arms again
 line stream stalled into the next frame      next frame's acquisitions go on; its first sweep waits for
                                              the last word of the previous frame
 grid write meets a grid read in a partition  the write goes first; the read follows, without a stall

@@ -14,6 +14,7 @@ module frame_seq (
   output logic         rebuild_done,
   output logic         busy,
   output logic         err_timeout,
+  output logic         err_arm_timeout,
   output logic         err_sample_fault,
   output logic [15:0]  frames_done,
   output logic [31:0]  turnaround,
@@ -72,6 +73,10 @@ module frame_seq (
   localparam logic [3:0] ANGLE_FIRST_IFACE = 4'd8;
   localparam logic [3:0] ANGLE_LAST_IFACE = 4'd10;
 
+  // Longer than a whole record at the sample rate, so that a capture armed
+  // while a record is still being sent is never cut short.
+  localparam logic [23:0] ARM_TIMEOUT = 24'd4096;
+
   // =========================================================================
   // ACQUISITION AND SHOT HANDSHAKE
   // =========================================================================
@@ -93,6 +98,7 @@ module frame_seq (
   logic [23:0] record_count;
   logic        record_complete;
   logic        record_late;
+  logic        arm_late;
   logic        fault_any;
   logic        acq_error;
   logic        record_ready;         // the shot of the next sweep is in the RF buffers
@@ -101,6 +107,7 @@ module frame_seq (
   assign fault_any       = |acq_fault;
   assign record_complete = &(done_seen | acq_done);
   assign record_late     = record_count == record_timeout;
+  assign arm_late        = record_count == ARM_TIMEOUT;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -114,7 +121,7 @@ module frame_seq (
   always_comb begin
     acq_error = 1'b0;
     case (acq_state)
-      ACQ_ARM:    acq_error = fault_any;
+      ACQ_ARM:    acq_error = fault_any || arm_late;
       ACQ_REQ:    acq_error = fault_any || record_late;
       ACQ_RECORD: acq_error = !record_complete && (fault_any || record_late);
       default:    acq_error = 1'b0;
@@ -131,14 +138,18 @@ module frame_seq (
       done_seen        <= 4'd0;
       record_count     <= 24'd0;
       err_timeout      <= 1'b0;
+      err_arm_timeout  <= 1'b0;
       err_sample_fault <= 1'b0;
     end else begin
       acq_start        <= 1'b0;
       acq_abort        <= acq_error;
-      err_timeout      <= acq_error && !fault_any;
+      err_timeout      <= acq_error && !fault_any && acq_state != ACQ_ARM;
+      err_arm_timeout  <= acq_error && !fault_any && acq_state == ACQ_ARM;
       err_sample_fault <= acq_error && fault_any;
 
-      if (acq_state == ACQ_REQ || acq_state == ACQ_RECORD || acq_state == ACQ_GUARD)
+      // one count serves the arming, the record and the guard
+      if (acq_state == ACQ_ARM || acq_state == ACQ_REQ || acq_state == ACQ_RECORD ||
+          acq_state == ACQ_GUARD)
         record_count <= record_count + 24'd1;
       else
         record_count <= 24'd0;
@@ -161,8 +172,9 @@ module frame_seq (
           if (acq_error)
             acq_state <= ACQ_IDLE;
           else if (&acq_ready && !shot_ack_q) begin
-            shot_req  <= 1'b1;
-            acq_state <= ACQ_REQ;
+            shot_req     <= 1'b1;
+            acq_state    <= ACQ_REQ;
+            record_count <= 24'd0;
           end
         end
 

@@ -113,6 +113,7 @@ module imaging_engine #(
   logic         rebuild_done;
   logic         busy;
   logic         err_timeout;
+  logic         err_arm_timeout;
   logic         err_sample_fault;
   logic [15:0]  frames_done;
   logic [31:0]  turnaround;
@@ -136,6 +137,7 @@ module imaging_engine #(
     .take_config      (take_config),
     .rebuild_done     (rebuild_done),
     .err_timeout      (err_timeout),
+    .err_arm_timeout  (err_arm_timeout),
     .err_sample_fault (err_sample_fault),
     .frames_done      (frames_done),
     .turnaround       (turnaround),
@@ -196,6 +198,7 @@ module imaging_engine #(
     .rebuild_done       (rebuild_done),
     .busy               (busy),
     .err_timeout        (err_timeout),
+    .err_arm_timeout    (err_arm_timeout),
     .err_sample_fault   (err_sample_fault),
     .frames_done        (frames_done),
     .turnaround         (turnaround),

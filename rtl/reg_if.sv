@@ -22,6 +22,7 @@ module reg_if (
   input  logic         take_config,
   input  logic         rebuild_done,
   input  logic         err_timeout,
+  input  logic         err_arm_timeout,
   input  logic         err_sample_fault,
   input  logic [15:0]  frames_done,
   input  logic [31:0]  turnaround,
@@ -226,6 +227,7 @@ module reg_if (
   logic [31:0] table_lo;
   logic        status_timeout;
   logic        status_fault;
+  logic        status_arm;
   logic        status_reject;
   logic        stale;                // water-only grids out of date
   logic        stale_since_take;     // a rebuild input changed after take_config
@@ -306,6 +308,7 @@ module reg_if (
       status_timeout <= 1'b0;
       status_fault   <= 1'b0;
       status_reject  <= 1'b0;
+      status_arm     <= 1'b0;
     end else begin
       status_timeout <= err_timeout ||
                         (status_timeout && !(status_write && acc_wdata[1]));
@@ -313,6 +316,8 @@ module reg_if (
                         (status_fault && !(status_write && acc_wdata[2]));
       status_reject  <= (table_write && busy) ||
                         (status_reject && !(status_write && acc_wdata[3]));
+      status_arm     <= err_arm_timeout ||
+                        (status_arm && !(status_write && acc_wdata[4]));
     end
   end
 
@@ -355,8 +360,9 @@ module reg_if (
       core_rdata <= 32'd0;
       case (acc_addr)
         ADDR_CTRL:           core_rdata[0]     <= shadow_ctrl;
-        ADDR_STATUS:         core_rdata        <= {frames_done, 12'd0, status_reject,
-                                                   status_fault, status_timeout, busy};
+        ADDR_STATUS:         core_rdata        <= {frames_done, 11'd0, status_arm,
+                                                   status_reject, status_fault,
+                                                   status_timeout, busy};
         ADDR_WATER_ROW_TIME: core_rdata[15:0]  <= shadow_water;
         ADDR_METAL_ROW_TIME: core_rdata[15:0]  <= shadow_metal;
         ADDR_SPEED_RATIO:    core_rdata[15:0]  <= shadow_speed;
