@@ -84,7 +84,8 @@
       "+test=saturation",
       "+test=late_delays",
       "+test=config_change",
-      "+test=resets +verilator+rand+reset+2"
+      "+test=resets +verilator+rand+reset+2",
+      "+test=stuck_valid"
     ]
   },
   "spec": "doc/specification.rst",

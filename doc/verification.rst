@@ -166,6 +166,15 @@ plusargs                                    case             what it checks beyo
                                                              a request waits for its acknowledge; a core reset at
                                                              sample 60 to 200 of the record of angle 8, whose rest is
                                                              still sent; the frame in full.
+``+test=stuck_valid``                       workload, 1      ``sample_valid`` held high from before the first arming,
+                                                             then from the record of angle 8 on. Each time two frames
+                                                             in turn must set ``STATUS.arm_timeout`` with no request
+                                                             and nothing counted or streamed, the second 4,036 to
+                                                             4,176 cycles after the first is read, and the one
+                                                             abandoned after the sweep of angle 8 within 8,152 to
+                                                             8,392 cycles of the end of its record. Once
+                                                             ``sample_valid`` falls the frame is fired from angle 8
+                                                             and streamed bit for bit.
 =========================================== ================ =======================================================
 
 Outcomes of the reset sweep

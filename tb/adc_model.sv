@@ -17,6 +17,7 @@ module adc_model
   int short_record = -1;            // this record's shot stops early
   int short_length = 0;
   int run_on_max = 0;               // valid samples of noise that may follow a record
+  bit stuck_valid = 0;              // sample_valid stays high between records
 
   int played = 0;
   int record = -1;
@@ -55,6 +56,8 @@ module adc_model
   // The record starts with the first sample after firing and sample_valid is
   // held for all 1,024 samples. Between records the data is noise.
   always @(posedge clk_sample) begin
+    if (fires != shots_seen && stuck_valid)
+      fail($sformatf("shot fired for record %0d while sample_valid was held high", fire_record));
     if (fires != shots_seen) begin
       if (record_active || run_on > 0 || pending_record >= 0)
         fail($sformatf("shot fired for record %0d while record %0d was still being sent",
@@ -102,7 +105,7 @@ module adc_model
     end else begin
       if (pending_record >= 0)
         pending_delay--;
-      sample_valid <= 0;
+      sample_valid <= stuck_valid;
       sample_data <= noise();
     end
   end

@@ -23,6 +23,7 @@ package bench_pkg;
   localparam real CORE_RESET_NS = 160.0;
   localparam real SAMPLE_RESET_NS = 100.0;
   localparam real REGISTER_RESET_NS = 160.0;
+  localparam int ARM_TIMEOUT_CYCLES = 4096;
 
   // REGISTER MAP
   localparam logic [7:0] CTRL = 8'h00;
@@ -44,6 +45,8 @@ package bench_pkg;
   localparam logic [31:0] STATUS_TIMEOUT = 32'h2;
   localparam logic [31:0] STATUS_SAMPLE_FAULT = 32'h4;
   localparam logic [31:0] STATUS_TABLE_REJECT = 32'h8;
+  localparam logic [31:0] STATUS_ARM_TIMEOUT = 32'h10;
+  localparam logic [31:0] STATUS_ERRORS = 32'h1E;
 
   // ERROR KEEPING
   int errors = 0;

@@ -265,8 +265,9 @@ module imaging_engine_tb;
 
   task automatic check_status_flags(input logic [31:0] expected, input string when);
     read_status();
-    if ((status_value & 32'hE) !== expected)
-      fail($sformatf("%s: STATUS error flags 0x%0h, expected 0x%0h", when, status_value & 32'hE, expected));
+    if ((status_value & STATUS_ERRORS) !== expected)
+      fail($sformatf("%s: STATUS error flags 0x%0h, expected 0x%0h", when, status_value & STATUS_ERRORS,
+                     expected));
     if (expected != 0) begin
       master.write(STATUS, expected);
       read_status();
@@ -487,8 +488,8 @@ module imaging_engine_tb;
     read_status();
     if (status_value[0])
       fail("STATUS.busy is still set after the last frame");
-    if ((status_value & 32'hE) != 0)
-      fail($sformatf("STATUS error flags 0x%0h after the last frame", status_value & 32'hE));
+    if ((status_value & STATUS_ERRORS) != 0)
+      fail($sformatf("STATUS error flags 0x%0h after the last frame", status_value & STATUS_ERRORS));
     if (status_value[31:16] != 16'(completed_frames))
       fail($sformatf("STATUS counts %0d completed frames, expected %0d", status_value[31:16],
                      completed_frames));
@@ -886,7 +887,7 @@ module imaging_engine_tb;
         @(posedge clk_core);
 
       read_status();
-      flags = status_value & 32'hE;
+      flags = status_value & STATUS_ERRORS;
       if (flags == STATUS_SAMPLE_FAULT)
         faults++;
       else if (flags == STATUS_TIMEOUT && !requested)
@@ -979,6 +980,83 @@ module imaging_engine_tb;
     quiet_checks();
   endtask
 
+  // Waits for STATUS.arm_timeout, which must be set within the window of
+  // cycles after the reference time, and clears it. The frame must have made
+  // no request and completed nothing.
+  task automatic expect_arm_timeout(input realtime reference, input int earliest, input int latest,
+                                    input string when, output realtime seen_time);
+    int requests;
+    int elapsed;
+
+    requests = pulser.requests;
+    forever begin
+      read_status();
+      elapsed = cycles(master.last_ack_time - reference);
+      if (status_value & STATUS_ARM_TIMEOUT) begin
+        if (elapsed < earliest)
+          fail($sformatf("%s: STATUS.arm_timeout set %0d cycles after the reference, expected %0d at the earliest",
+                         when, elapsed, earliest));
+        break;
+      end
+      if (elapsed > latest) begin
+        fail($sformatf("%s: STATUS.arm_timeout still clear %0d cycles after the reference", when, elapsed));
+        break;
+      end
+    end
+    seen_time = master.last_ack_time;
+    note($sformatf("%s: STATUS.arm_timeout read %0d cycles after the reference", when, elapsed));
+    if ((status_value & STATUS_ERRORS) != STATUS_ARM_TIMEOUT)
+      fail($sformatf("%s: STATUS error flags 0x%0h, expected 0x%0h", when, status_value & STATUS_ERRORS,
+                     STATUS_ARM_TIMEOUT));
+    if (status_value[31:16] != 16'(completed_frames))
+      fail($sformatf("%s: STATUS counts %0d completed frames, expected %0d", when, status_value[31:16],
+                     completed_frames));
+    if (pulser.requests != requests)
+      fail($sformatf("%s: a shot was requested while sample_valid was held high", when));
+    master.write(STATUS, STATUS_ARM_TIMEOUT);
+  endtask
+
+  // The deserializer holds sample_valid high from before the first arming,
+  // and later from the record of angle 8 on, before angle 9 is armed. Each
+  // armed frame is abandoned ARM_TIMEOUT_CYCLES after its arming, and the
+  // next frame arms again. Once sample_valid falls, the frame is fired from
+  // angle 8 and streamed bit for bit.
+  task automatic test_stuck_valid();
+    realtime seen;
+
+    load_case("workload");
+    pulser.frames = 1;
+    memory.frames = 1;
+    power_up();
+    configure();
+
+    adc.stuck_valid = 1;
+    repeat (4)
+      @(posedge clk_sample);
+    run_frames();
+    // the first frame after reset rebuilds the water-only grids before arming
+    expect_arm_timeout(master.last_ack_time, ARM_TIMEOUT_CYCLES, 60000, "held before the first arming", seen);
+    expect_arm_timeout(seen, ARM_TIMEOUT_CYCLES - 60, ARM_TIMEOUT_CYCLES + 80, "next frame", seen);
+    adc.stuck_valid = 0;
+
+    // The sweep of angle 8 takes 4,096 cycles after its record, and angle 9
+    // is armed at its last read.
+    wait_sample(0, 100);
+    adc.stuck_valid = 1;
+    while (adc.record_active)
+      @(posedge clk_sample);
+    expect_arm_timeout(adc.end_time[0], 2 * ARM_TIMEOUT_CYCLES - 40, 2 * ARM_TIMEOUT_CYCLES + 200,
+                       "held after the record of angle 8", seen);
+    expect_arm_timeout(seen, ARM_TIMEOUT_CYCLES - 60, ARM_TIMEOUT_CYCLES + 80, "next frame", seen);
+    if (memory.words != 0)
+      fail("a word of an abandoned frame was streamed");
+    pulser.restart(0);
+    adc.stuck_valid = 0;
+
+    play_frames(0, 0);
+    quiet_checks();
+  endtask
+
   initial begin
     int seed;
 
@@ -997,6 +1075,7 @@ module imaging_engine_tb;
       "late_delays": test_late_delays();
       "config_change": test_config_change();
       "resets": test_resets();
+      "stuck_valid": test_stuck_valid();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
