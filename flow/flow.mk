@@ -204,7 +204,10 @@ build/$(1)/6_final.gds: build/$(1)/6_final.odb flow/gds_merge.py
 # HAND-OFF VIEWS
 # The abstract, a timing view at each corner, each in a session of its own
 # with that corner's libraries alone and without derates or a boundary
-# driver, the constraints of each mode, the netlist and the parasitics.
+# driver, the constraints of each mode, the netlist and the parasitics. The
+# end-of-life view is the slow corner's with the grade's derates in its
+# checks. The final stage extracts one nominal RC corner, so one parasitics
+# file serves every corner.
 build/$(1)/views/$(1).lef: build/$(1)/6_final.odb flow/abstract.tcl
 	@mkdir -p build/$(1)/views
 	$$($(1)_env) STAGE_INPUT=build/$(1)/6_final.odb STAGE_OUTPUT=build/$(1)/views/$(1) $$(PNR) -log build/$(1)/views/abstract.log flow/abstract.tcl
@@ -217,6 +220,9 @@ build/$(1)/views/$(1)_typical.lib: build/$(1)/6_final.odb flow/timing_view.tcl
 build/$(1)/views/$(1)_fast.lib: build/$(1)/6_final.odb flow/timing_view.tcl
 	@mkdir -p build/$(1)/views
 	$$($(1)_env) LIBERTY="$$(LIBERTY_FAST_$(1))" SIGNOFF_ROLE=fast SDC_TIMING_VIEW=1 SPEF=build/$(1)/6_final.spef STAGE_INPUT=build/$(1)/6_final.odb STAGE_OUTPUT=$$(basename $$@) $$(PNR) -log $$(basename $$@).log flow/timing_view.tcl
+build/$(1)/views/$(1)_eol_slow.lib: build/$(1)/6_final.odb flow/eol_view.tcl $$(GRADE)
+	@mkdir -p build/$(1)/views
+	$$($(1)_env) LIBERTY="$$(LIBERTY_SLOW_$(1))" GRADE=$$(GRADE) SIGNOFF_MODE=eol SIGNOFF_ROLE=slow SDC_TIMING_VIEW=1 SPEF=build/$(1)/6_final.spef STAGE_INPUT=build/$(1)/6_final.odb STAGE_OUTPUT=$$(basename $$@) $$(PNR) -log $$(basename $$@).log flow/eol_view.tcl
 build/$(1)/views/$(1)_%.sdc: build/$(1)/6_final.odb flow/mode_sdc.tcl
 	@mkdir -p build/$(1)/views
 	$$($(1)_env) SIGNOFF_MODE=$$* SPEF=build/$(1)/6_final.spef STAGE_INPUT=build/$(1)/6_final.odb STAGE_OUTPUT=$$(basename $$@) $$(PNR) -log $$(basename $$@).log flow/mode_sdc.tcl
@@ -227,11 +233,11 @@ build/$(1)/views/$(1).spef: build/$(1)/6_final.odb
 	@mkdir -p build/$(1)/views
 	cp build/$(1)/6_final.spef $$@
 
-$(1)_VIEWS := $$(addprefix build/$(1)/views/$(1),.lef _slow.lib _typical.lib _fast.lib _func.sdc _eol.sdc _shift.sdc .v .spef)
+$(1)_VIEWS := $$(addprefix build/$(1)/views/$(1),.lef _slow.lib _typical.lib _fast.lib _eol_slow.lib _func.sdc _eol.sdc _shift.sdc .v .spef)
 
 .PHONY: $(1)-lef $(1)-liberty $(1)-sdc $(1)-netlist $(1)-spef $(1)-gds
 $(1)-lef: build/$(1)/views/$(1).lef
-$(1)-liberty: $$(addprefix build/$(1)/views/$(1)_,slow.lib typical.lib fast.lib)
+$(1)-liberty: $$(addprefix build/$(1)/views/$(1)_,slow.lib typical.lib fast.lib eol_slow.lib)
 $(1)-sdc: $$(addprefix build/$(1)/views/$(1)_,func.sdc eol.sdc shift.sdc)
 $(1)-netlist: build/$(1)/views/$(1).v
 $(1)-spef: build/$(1)/views/$(1).spef

@@ -65,17 +65,17 @@ build/imaging_engine/6_final.gds: build/beam_partition/6_final.gds
 
 # HAND-OFF
 # The views of the whole block for chip integration, and of both levels
-# gathered in one folder.
+# gathered in one folder with their layouts and synthesized netlists.
 .PHONY: imaging_engine-views handoff
 imaging_engine-views: $(imaging_engine_VIEWS) build/imaging_engine/6_final.gds
 
-HANDOFF_FILES := $(beam_partition_VIEWS) build/beam_partition/6_final.gds $(imaging_engine_VIEWS) build/imaging_engine/6_final.gds $(GRADE)
+HANDOFF_LEVELS := beam_partition imaging_engine
+HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$($(level)_VIEWS) build/$(level)/6_final.gds build/$(level)/1_synth.v) $(GRADE)
 handoff: $(HANDOFF_FILES)
 	@mkdir -p build/handoff
 	cp $(GRADE) build/handoff/
-	cp build/beam_partition/6_final.gds build/handoff/beam_partition.gds
-	cp build/imaging_engine/6_final.gds build/handoff/imaging_engine.gds
-	cp $(beam_partition_VIEWS) $(imaging_engine_VIEWS) build/handoff/
+	$(foreach level,$(HANDOFF_LEVELS),cp build/$(level)/6_final.gds build/handoff/$(level).gds && \
+	    cp build/$(level)/1_synth.v build/handoff/$(level)_synth.v && cp $($(level)_VIEWS) build/handoff/ &&) true
 	@ls -l build/handoff
 
 # END-OF-LIFE SLACK
@@ -93,6 +93,26 @@ runs/imaging_engine_eol_slack.rst: build/imaging_engine/timing/eol_slow.json bui
 
 .PHONY: imaging_engine-eol-slack
 imaging_engine-eol-slack: runs/imaging_engine_eol_slack.rst
+
+# RELEASE TABLES
+# End-of-life slack of both levels and flat, and the clock trunk report,
+# written into runs/ with the run that made them. The flat sessions come
+# from make checks-timing, which takes long, so they are read as they stand
+# and a missing or unfinished one fails the target.
+RUN_SOURCE ?= the final layouts of commit $(shell git rev-parse --short HEAD)
+EOL_LEVELS := beam_partition imaging_engine
+EOL_TIMING := $(foreach level,$(EOL_LEVELS),build/$(level)/timing/eol_slow.json build/$(level)/timing/eol_fast.json)
+.PHONY: eol-slack trunk-report
+eol-slack: $(EOL_TIMING) flow/eol_slack_levels.py flow/eol_slack.py
+	python3 flow/eol_slack_levels.py $(foreach level,$(EOL_LEVELS),--level $(level) build/$(level)/timing/eol_slow.json build/$(level)/timing/eol_fast.json) \
+	    --flat build/checks/timing --source "$(RUN_SOURCE)" --out runs/eol_slack.rst
+
+trunk-report: checks-trunks
+	{ printf 'Clock trunks\n============\n\n.. figures from %s\n\n' "$(RUN_SOURCE)"; \
+	  printf 'Copied by ``make trunk-report`` from the report of the trunk check (project\n'; \
+	  printf 'checks document, "Clock trunks"), run on %s.\n\n::\n\n' "$(RUN_SOURCE)"; \
+	  sed 's/^/    /' build/checks/trunks/report.txt; } > build/checks/trunks/report.rst
+	cp build/checks/trunks/report.rst runs/clock_trunks.rst
 
 # LAYOUT PICTURE
 # The routed top, drawn by the open router's viewer at 6 um a pixel.
