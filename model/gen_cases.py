@@ -98,6 +98,13 @@ def case_config_change():
     return {'regs': regs, 'scenes': scenes, 'changes': changes}
 
 
+def case_node_row():
+    regs = base_registers()
+    scenes = [scene.Scene(depth=3.2074e-3, flaws=FLAWS, interface_amplitude=1600, flaw_amplitude=200,
+                          t0_offset=regs['T0_OFFSET'], seed=71)]
+    return {'regs': regs, 'scenes': scenes}
+
+
 CASES = {
     'workload': case_workload,
     'steep': case_steep,
@@ -105,6 +112,7 @@ CASES = {
     'saturation': case_saturation,
     'late_delays': case_late_delays,
     'config_change': case_config_change,
+    'node_row': case_node_row,
 }
 
 
@@ -170,6 +178,20 @@ def claims_config_change(result):
     ]
 
 
+def claims_node_row(result):
+    debug = result['debug'][0]
+    zs = debug['profile']
+    on_row = [j for j in range(engine.NODE_COLUMNS) if zs[2 * j] == 2048]
+    grids = debug['metal_grids']['rx']
+    times = sum(1 for j in on_row if j < 15 and zs[2 * j + 2] == 2048 for l in (2 * j, 2 * j + 1)
+                for r in range(32, 48) for e in range(engine.ELEMENTS)
+                if engine.interp_time(grids[e], l, r) != engine.NO_PATH)
+    return [
+        ('surface exactly on node row 2 (zs = 2,048) in 6 node columns or more', len(on_row) >= 6),
+        ('receive times in rows 32 to 47 between two such columns', times > 0),
+    ]
+
+
 CLAIMS = {
     'workload': claims_workload,
     'steep': claims_steep,
@@ -177,6 +199,7 @@ CLAIMS = {
     'saturation': claims_saturation,
     'late_delays': claims_late_delays,
     'config_change': claims_config_change,
+    'node_row': claims_node_row,
 }
 
 

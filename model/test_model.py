@@ -88,6 +88,55 @@ def level_surface_errors(grids, depth, t0_offset, tolerance):
     return errors
 
 
+def level_receive_grids(depth_q6):
+    """Refracted receive grids under a level surface at depth_q6 (Q.6 rows) with the reset registers."""
+    normals = [(0, 16384)] * engine.LINES
+    grids = engine.march_grids([depth_q6] * engine.LINES, normals, scene.ray_table(), engine.frame_registers({}), False)
+    return grids['rx']
+
+
+def missing_receive_times(grids, depth_q6, reach):
+    """(element, line, row) without a receive time in the 16 rows below the surface, lines within reach of 2e."""
+    top = -(-depth_q6 // 64)
+    missing = []
+    for e in range(engine.ELEMENTS):
+        for l in range(max(0, 2 * e - reach), min(engine.LINES, 2 * e + reach + 1)):
+            for r in range(top, top + 16):
+                if engine.interp_time(grids[e], l, r) == NO_PATH:
+                    missing.append((e, l, r))
+    return missing
+
+
+def receive_time_count(grids, rows):
+    """Pixel receive times of all elements in the given rows."""
+    return sum(1 for e in range(engine.ELEMENTS) for l in range(engine.LINES) for r in rows
+               if engine.interp_time(grids[e], l, r) != NO_PATH)
+
+
+def wrong_receive_share(grids, depth_q6, aperture):
+    """Share of receive times in the 16 rows below a level surface, inside the aperture, over 2 samples from Fermat's."""
+    depth = depth_q6 / 64 * scene.ROW_PITCH
+    top = -(-depth_q6 // 64)
+    surface_x = numpy.arange(-12e-3, 25e-3, 0.004e-3)
+    rows = numpy.arange(top, top + 16)
+    checked = wrong = 0
+    for e in range(engine.ELEMENTS):
+        element_path = numpy.hypot(surface_x - e * scene.ELEMENT_PITCH, depth) / scene.WATER_SPEED
+        for l in range(engine.LINES):
+            metal_path = numpy.hypot(l * scene.LINE_PITCH - surface_x[None, :],
+                                     rows[:, None] * scene.ROW_PITCH - depth) / scene.STEEL_SPEED
+            expected = numpy.min(element_path[None, :] + metal_path, axis=1) / scene.TIME_UNIT
+            for r, time in zip(rows, expected):
+                if abs(l - 2 * e) * aperture > 16 * r:
+                    continue
+                got = engine.interp_time(grids[e], l, int(r))
+                if got == NO_PATH:
+                    continue
+                checked += 1
+                wrong += abs(got - time) > 128
+    return wrong / checked
+
+
 def wrong_interp_time(nodes, l, r):
     """Interpolation without the node limit of 14, reading past the lattice."""
     padded = list(nodes) + [0] * 32
@@ -235,6 +284,38 @@ class SurfaceExtrapolationTest(unittest.TestCase):
         with mock.patch.object(engine, 'first_metal_rows', lambda profile: [0] * engine.NODE_COLUMNS):
             grids = engine.march_grids(zs, normals, table, regs, False)
         self.assertNotEqual(self.pixel_errors(grids, zs, regs), [])
+
+
+class SurfaceNodeRowTest(unittest.TestCase):
+
+    old_rule = staticmethod(lambda profile: [(profile[2 * j] + 1023) >> 10 for j in range(engine.NODE_COLUMNS)])
+    wide_margin = staticmethod(lambda profile: [(profile[2 * j] + 2047) >> 10 for j in range(engine.NODE_COLUMNS)])
+
+    def test_receive_times_below_node_row(self):
+        for depth in (1024, 1040, 2048):
+            grids = level_receive_grids(depth)
+            self.assertEqual(missing_receive_times(grids, depth, 8), [], depth)
+        grids = level_receive_grids(1024)
+        print('\nreceive times in rows 16 to 31 under a surface at 16.0 rows: %d of %d' % (
+            receive_time_count(grids, range(16, 32)), 16 * engine.ELEMENTS * engine.LINES))
+
+        # with k1 on the surface the rows below a node row have no receive time at all
+        with mock.patch.object(engine, 'first_metal_rows', self.old_rule):
+            for depth in (1024, 2048):
+                grids = level_receive_grids(depth)
+                self.assertEqual(receive_time_count(grids, range(depth // 64, depth // 64 + 16)), 0, depth)
+            self.assertEqual(missing_receive_times(level_receive_grids(1040), 1040, 8), [])
+
+    def test_extrapolation_error(self):
+        for depth in (1088, 1536):
+            share = wrong_receive_share(level_receive_grids(depth), depth, 64)
+            print('\nreceive times over 2 samples wrong below a surface at %.2f rows: %.1f%%' % (depth / 64, 100 * share))
+            self.assertLess(share, 0.1, depth)
+
+        # a margin of 16 rows extrapolates up to 32 rows and fails
+        with mock.patch.object(engine, 'first_metal_rows', self.wide_margin):
+            for depth in (1088, 1536):
+                self.assertGreater(wrong_receive_share(level_receive_grids(depth), depth, 64), 0.1, depth)
 
 
 class FlatEnvelopeTest(unittest.TestCase):
