@@ -84,6 +84,7 @@
       "+test=saturation",
       "+test=late_delays",
       "+test=config_change",
+      "+test=node_row",
       "+test=resets +verilator+rand+reset+2",
       "+test=stuck_valid"
     ]

@@ -904,6 +904,17 @@ module imaging_engine_tb;
       fail("the arming sweep did not reach both sides of the arming");
   endtask
 
+  // A level surface that the tracker puts exactly on node row 2 in most node
+  // columns, so the surface node lies a whole cell below it.
+  task automatic test_node_row();
+    load_case("node_row");
+    power_up();
+    configure();
+    run_frames();
+    play_frames(0, 0);
+    quiet_checks();
+  endtask
+
   task automatic test_resets();
     int arming_delay;
 
@@ -1074,6 +1085,7 @@ module imaging_engine_tb;
       "saturation": test_saturation();
       "late_delays": test_late_delays();
       "config_change": test_config_change();
+      "node_row": test_node_row();
       "resets": test_resets();
       "stuck_valid": test_stuck_valid();
       default: fail($sformatf("unknown test %s", test_name));
