@@ -315,7 +315,9 @@ class SurfaceNodeRowTest(unittest.TestCase):
         # a margin of 16 rows extrapolates up to 32 rows and fails
         with mock.patch.object(engine, 'first_metal_rows', self.wide_margin):
             for depth in (1088, 1536):
-                self.assertGreater(wrong_receive_share(level_receive_grids(depth), depth, 64), 0.1, depth)
+                share = wrong_receive_share(level_receive_grids(depth), depth, 64)
+                print('with a 16-row margin at %.2f rows: %.1f%%' % (depth / 64, 100 * share))
+                self.assertGreater(share, 0.1, depth)
 
 
 class FlatEnvelopeTest(unittest.TestCase):
