@@ -1,25 +1,190 @@
 Integration notes
 =================
 
-The imaging engine is delivered as one hard block for the chip's top level:
-a GDS, a LEF abstract, Liberty timing views at the slow, typical and fast
-corners, the final netlist, parasitics (SPEF) and the constraints of each mode.
-The block contains its four partitions and its 18 SRAMs; nothing of it needs to
-be placed or timed at the chip level beyond its ports.
+The imaging engine is delivered as one hard block of 2,940.96 by 2,336.04 um
+for the chip's top level. It holds its four partitions and its 18 SRAMs, so
+nothing inside it is placed, routed or timed at the chip level beyond its
+pins. The chip connects the pins on three edges, feeds the supply at the east
+and west edges on TopMetal2, and routes nothing over the block.
 
-Clocks and resets
------------------
+Figures below come from the final layouts of commit 9a6989d and the sign-off
+runs on them, unless a paragraph names another run. The views were written
+from the same layouts by ``make handoff``.
 
-- ``clk_core`` (120 MHz) enters on the east edge, ``clk_sample`` (40 MHz) on the
-  west edge and ``clk_reg`` (25 MHz) on the north edge. The three are
-  asynchronous to one another, and the block never assumes a phase between
-  them.
-- The port budgets count from the mean clock arrival at the block's registers.
-  The chip's timing must therefore use the block's Liberty view, whose clock
-  latency is included in its arcs, and not a budget in the chip's own SDC.
-- Each reset is asserted asynchronously and released inside the block. Every
-  clock must run while its reset is low, and each reset must stay low for the
-  minimum length given in the interface document ("Resets").
+.. figures from the final layouts of commit 9a6989d
+
+Hand-off files
+--------------
+
+``make handoff`` gathers the files into ``build/handoff/``. ``LEVEL`` is
+``imaging_engine`` for the block and ``beam_partition`` for the partition.
+The chip needs the block's files alone for placement, routing and timing. The
+partition's files complete the block's netlist, parasitics and layout, since
+the top's netlist holds four instances of the partition's module.
+
+=========================== ================================================ ================================================
+file                        made by                                          used for
+=========================== ================================================ ================================================
+``LEVEL.gds``               the GDS merge of the final DEF with the kit's    the chip's layout; the block's GDS already
+                            cells and memories, and at the top the           holds the partitions'
+                            partition's GDS
+``LEVEL.lef``               the abstract of the final database, every layer  chip placement and routing
+                            from Metal1 to TopMetal2 obstructed over the
+                            outline
+``LEVEL_slow.lib``,         a timing model of the final database at each     chip timing; the chip applies its own derates
+``LEVEL_typical.lib``,      corner, each in a session of its own with that
+``LEVEL_fast.lib``          corner's libraries alone, on the flow's
+                            extraction, without derates or a boundary driver
+``LEVEL_eol_slow.lib``      the slow model with the grade's end-of-life      end-of-life setup at the slow corner (see
+                            derates in its checks                            "Timing views")
+``LEVEL.v``                 the final netlist, with scan flops, chains,      the chip's netlist, gate-level simulation, LVS
+                            clock tree and repair cells, without fill
+``LEVEL_synth.v``           synthesis, before the scan flops are swapped in; a reference for equivalence with the RTL
+                            the top's holds the partitions as black boxes
+``LEVEL.spef``              the flow's extraction of the final database      timing with the final netlist
+``LEVEL_func.sdc``,         the timer, from the level's constraints read on  timing the block with its netlist and
+``LEVEL_eol.sdc``,          the final database in that mode, with the port   parasitics
+``LEVEL_shift.sdc``         budgets written out as numbers
+``long_life_grade.tcl``     a copy of the grade script                       derates, transition limits and the trunk rule
+=========================== ================================================ ================================================
+
+- The final stage extracts one RC corner, at nominal capacitance, so one
+  parasitics file serves all three corners. Sign-off reads the same
+  extraction and scales the capacitance by 1.12 at the slow corner and by
+  0.88 at the fast one. The chip should time the netlists with the same
+  scale. The Liberty views were written at nominal capacitance.
+- The top's parasitics cover its own nets. Each copy of the partition takes
+  ``beam_partition.spef`` under its instance name (``g_part[0].u_part`` to
+  ``g_part[3].u_part``).
+- The written constraints carry the derates of the slow corner. At the fast
+  corner in ``eol``, the grade derates only the clock path, so the chip reads
+  the level's own constraints with the grade there, as sign-off does, or
+  applies the grade's fast-corner derates itself.
+- Both the boundary driver (``sg13g2_buf_2`` on every input) and the output
+  load (20 fF) of the block's closure are in the written constraints.
+
+Pins
+----
+
+Signal pins are rectangles of 0.72 by 0.20 um at the die edge (0.20 by 0.72
+on the north edge). Positions are in um from the block's lower left corner.
+The south edge has no pins.
+
+======= ==================================================== ======== ==========================================
+edge    pins                                                 layer    position
+======= ==================================================== ======== ==========================================
+west    ``sample_data[47:0]``, ``[95:48]``, ``[143:96]``,    Metal3   each group level with its partition: y
+        ``[191:144]``                                                 1,984 to 2,024, 1,398 to 1,438, 812 to
+                                                                      853 and 226 to 267
+west    ``sample_valid``, ``rst_sample_n``                   Metal3   y 1,157.5 and 1,156.7
+west    ``clk_sample``                                       Metal5   y 1,168.0
+east    ``clk_core``                                         Metal5   y 1,167.2
+east    ``line_data[63:0]``, ``line_valid``,                 Metal3   y 1,179 to 1,290
+        ``line_first``, ``line_last``, ``line_ready``
+east    ``rst_core_n``                                       Metal3   y 1,339.8
+north   ``scan_en``, ``test_mode``, ``scan_in[11:0]``,       Metal2   x 1,701 to 2,127
+        ``scan_out[11:0]``
+north   ``shot_req``, ``shot_angle[3:0]``, ``shot_ack``      Metal2   x 1,845 to 1,900
+north   ``clk_reg``, ``rst_reg_n``, ``reg_req``,             Metal2   x 1,956 to 2,098
+        ``reg_write``, ``reg_addr[7:0]``,
+        ``reg_wdata[31:0]``, ``reg_ack``,
+        ``reg_rdata[31:0]``
+======= ==================================================== ======== ==========================================
+
+The scan pins and the register port share the north span and interleave
+within it. The interface document gives the function of every pin.
+
+Clocks
+------
+
+The three clocks are asynchronous to one another, and the block assumes no
+phase between them. Each enters on its own edge and is buffered inside the
+block, so the chip drives each pin with a single clock net.
+
+=============== ========== ========= ===================== ===================== =====================
+clock           pin        period    insertion, slow       insertion, typical    insertion, fast
+=============== ========== ========= ===================== ===================== =====================
+``clk_core``    east,      8.333 ns  2.23 to 2.56 ns       1.43 to 1.65 ns       0.97 to 1.12 ns
+                Metal5
+``clk_sample``  west,      25 ns     0.99 to 1.05 ns       0.63 to 0.68 ns       0.43 to 0.46 ns
+                Metal5
+``clk_reg``     north,     40 ns     2.53 to 2.54 ns       1.61 ns               1.11 to 1.12 ns
+                Metal2
+=============== ========== ========= ===================== ===================== =====================
+
+The insertion delays are the clock tree arcs (shortest and longest) of the
+block's Liberty view at each corner, for a rising edge with a 0.1 ns
+transition at the pin. They grow by about 0.3 ns at the slow corner as the
+transition at the pin grows to 1 ns. Flat over both levels, on sign-off's
+parasitics and without derates, ``clk_core`` reaches its 13,168 register and
+memory clock pins between 2.399 and 2.775 ns at the slow corner and between
+1.020 and 1.249 ns at the fast one (``make checks-timing``, see "Timing
+views").
+
+The chip's own trunk to ``clk_core`` and ``clk_sample`` must follow the
+long-life grade's trunk rule, as every trunk net inside the block does: it is
+routed on Metal4 and Metal5 only, at twice the layer's width (0.40 um) and
+twice its spacing (0.42 um). The grade script creates that rule as
+``trunk_2w2s`` (``long_life_trunk_rule``), and the block's pins are on Metal5
+so that the chip's trunk meets them without leaving those layers. Inside the
+block the trunks run on Metal4 and Metal5 at 0.40 um from the pins to the
+partitions' pins and to each partition's first buffer level (run record
+"Clock trunks"). ``clk_reg`` drives one tree inside the top from its Metal2
+pin and has no trunk.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released inside the block through
+a synchronizer in every clock that it reaches. Every clock must run while its
+reset is low.
+
+================== ============ ==================================================================
+reset              min. length  effect alone, in short (the interface document, "Resets", in full)
+================== ============ ==================================================================
+``rst_core_n``     160 ns       every core register returns to reset and the frame is abandoned;
+                                the captures are cleared too; the ray table must be reloaded
+``rst_sample_n``   100 ns       the captures are cleared; a capture in progress ends the shot
+                                with ``STATUS.sample_fault``
+``rst_reg_n``      160 ns       the register port's front end is cleared; core state is kept
+================== ============ ==================================================================
+
+Outside shift the constraints time the reset ports from ``clk_core`` with no
+outside delay and bound them to 8 ns without clock latency, with no hold
+check. In shift, ``test_mode`` takes the resets straight to the registers,
+and they are timed like any test input (below).
+
+Port timing
+-----------
+
+Each budget is the share of the period that lies outside the block. An input
+budget is the latest arrival at the pin after the clock edge, and an output
+budget is the time that the pin's path needs outside before the next edge.
+Both count from the clock edge as the block's registers see it, at their mean
+insertion delay (2.59 ns for ``clk_core`` at the slow corner in ``func``, 2.68
+ns in ``eol``, 1.68 ns typical and 1.16 ns fast; 2.57 ns for ``clk_reg`` at
+the slow corner, from the top's sign-off run). The minimum delay of every
+port is 0. The block was closed to these budgets:
+
+=========================================================== ============== =============== ==========
+ports                                                       clock          ``func``,       ``shift``
+                                                                           ``eol``
+=========================================================== ============== =============== ==========
+``sample_data``, ``sample_valid`` (in)                      ``clk_sample`` 10.0 ns         15.0 ns
+``line_ready`` (in), ``line_data``, ``line_valid``,         ``clk_core``   4.2 ns          15.0 ns
+``line_first``, ``line_last`` (out)
+``shot_ack`` (in), ``shot_req``, ``shot_angle`` (out)       ``clk_core``   3.75 ns         15.0 ns
+``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``     ``clk_reg``    16.0 ns         15.0 ns
+(in), ``reg_ack``, ``reg_rdata`` (out)
+``scan_in`` (in), ``scan_out`` (out)                        ``clk_core``   2.5 ns          15.0 ns
+``scan_en``, ``test_mode`` (in)                             ``clk_core``   held at 0       15.0 ns
+``rst_core_n``, ``rst_sample_n``, ``rst_reg_n`` (in)        ``clk_core``   0, bounded to   15.0 ns
+                                                                           8 ns
+=========================================================== ============== =============== ==========
+
+In ``shift`` every clock has a period of 50 ns and ``scan_en`` and
+``test_mode`` are held at 1. ``eol`` differs from ``func`` only in the grade's
+end-of-life derates.
 
 Start-up sequence
 -----------------
@@ -38,36 +203,179 @@ The firmware must:
 The first frame then rebuilds the water-only grids before it requests its
 first shot. Later changes to the geometry registers take effect at the next
 frame start, with a rebuild first. The ray table can only be changed while
-``STATUS.busy`` is clear.
+``STATUS.busy`` is clear, and it must be loaded again after every core reset.
 
-Pulser and frame memory
------------------------
+Rules for the surroundings
+--------------------------
 
 - The pulser must hold ``shot_ack`` low until it fires the requested angle, and
   may take any time to do so; the record timeout counts from the request.
 - The ADC deserializer must raise ``sample_valid`` with the first sample after
   firing, hold it for at least 1,024 samples, and drop it for at least one
   sample period before the next firing. The engine requests a shot only once
-  every capture has seen ``sample_valid`` low, so a deserializer that never
-  drops it stalls the frame before its next shot request.
+  every capture has seen ``sample_valid`` low. From commit 3c68c11 on, a
+  deserializer that never drops it makes each frame end after 4,096 core
+  cycles with ``STATUS.arm_timeout``; the layouts of commit 9a6989d do not
+  hold that change, and there such a deserializer stalls the frame.
 - The frame memory may hold ``line_ready`` low for any time. A frame's lines are
   sent in order, and the next frame's image is not started until the last word
   has left.
+- The register master keeps to the four-phase handshake of the interface
+  document and drops ``reg_req`` while ``rst_reg_n`` is low.
+- ``scan_en`` and ``test_mode`` must be held low outside test. The
+  functional constraints take both as constant 0.
 
 Test
 ----
 
-Scan has twelve chains with inputs ``scan_in[11:0]`` and outputs
-``scan_out[11:0]``, shifted at up to 20 MHz with ``scan_en`` and ``test_mode``
-high. ``test_mode`` opens every clock gate and routes the raw reset ports to the
-registers. Chains 0 to 7 run through the partitions and 8 to 11 through the top
-level. Chains cross clock domains only through lockup latches, so all three
-clocks can be pulsed together during shift.
+Scan has twelve chains, shifted with ``scan_en`` and ``test_mode`` high and
+all three clocks pulsed together from one tester clock of up to 20 MHz. Every
+chain starts and ends on a ``clk_core`` flop, and where a chain passes from
+one clock to another a lockup latch (``sg13g2_dllrq_1``) follows the last
+flop of the first clock; the latches add no shift. ``test_mode`` also opens
+every clock gate and takes the raw reset ports to the registers. Chains
+``2p`` and ``2p+1`` run through partition copy ``g_part[p].u_part``; copy 0
+is the northern one.
+
+================ ============================== ============ =============================== =================
+chains           ports                          flops        clocks                          lockup latches
+================ ============================== ============ =============================== =================
+0, 2, 4, 6       ``scan_in``/``scan_out`` of    928 each     476 ``clk_core``, 452           2, after flops
+                 the chain                                   ``clk_sample``                  235 and 687
+1, 3, 5, 7       the same                       927 each     ``clk_core``                    none
+8                ``scan_in[8]``,                1,971        1,886 ``clk_core``, 85          2, after flops
+                 ``scan_out[8]``                             ``clk_reg``                     510 and 595
+9, 10, 11        the same                       1,883,       ``clk_core``                    none
+                                                1,883 and
+                                                1,881
+================ ============================== ============ =============================== =================
+
+The longest chain, 1,971 flops, sets the shift length. The lengths and the
+order come from the stitching steps' listings (``build/LEVEL/scan_chains.tsv``).
+The project's scan flush check shifted a pattern through all twelve chains of
+the block's final netlists in the simulator; each came out after exactly its
+listed length, with every flop in its listed place (``make checks-scan``, on
+the layouts of commit 9a6989d).
 
 Power
 -----
 
-The block's grid is on TopMetal1 and TopMetal2 and is fed at the block's edge;
-the chip's grid must connect to the TopMetal2 straps along all four edges. The
-block's share of the static IR drop is 3% per rail, split as 2.0% in the top
-level and 1.0% in each partition.
+The block's supply pins are its TopMetal2 straps, 4.0 um wide at a pitch of
+60 um for each net, running over the whole width: 38 of ``VDD`` (y 63.78 to
+2,283.78) and 39 of ``VSS`` (y 33.78 to 2,313.78). The chip feeds them at
+both ends, on the east and west edges, where each strap ends in a pin shape
+of 2.0 by 4.0 um at x 0 and at x 2,938.96. The top's sign-off analyzed the
+drop with its supplies at exactly these 76 ``VDD`` and 78 ``VSS`` points
+(``[power]`` of the top's sign-off configuration). The TopMetal1 stripes
+below are part of the pins but lie under the obstruction, so the chip
+reaches them only through the straps.
+
+The specification allows 3% of static drop per rail through both levels,
+1.0% in the partition and 2.0% in the top, measured from ideal supplies at
+the feed points:
+
+=========================================== ============= ============= ======================
+analysis                                    ``VDD``       ``VSS``       power
+=========================================== ============= ============= ======================
+sign-off, partition                         0.029%        0.028%        12.75 mW, workload
+sign-off, top                               0.22%         0.21%         80.7 mW, workload
+our own, both levels added at the worst     0.903%        1.104%        default activity
+partition copy (``g_part[2]``)
+=========================================== ============= ============= ======================
+
+The block therefore uses at most 1.10% of the 3% on our own analysis, whose
+default activity draws more power than the workload, and about 0.25% on
+sign-off's. If the chip holds the whole path from its pads to the cells to
+3%, its own grid up to the strap ends has about 1.9% per rail left. Our own
+analysis is the project checks document's supply check (``make
+checks-power``), at the typical corner.
+
+Sign-off puts the block's power on the workload's activity at 80.7 mW
+(typical corner): 51.3 mW in the memories and the partitions, each partition
+counted at the 12.75 mW of its own run, 14.4 mW in the clock network, and
+0.02 mW of leakage. The activity comes from a simulation without cell
+delays, so glitch power is left out (run record "Top sign-off").
+
+Routing and blockages
+---------------------
+
+The abstract obstructs every layer from Metal1 to TopMetal2 over the whole
+outline, so the chip runs no wire and no strap over the block. Inside, the
+signals use Metal2 to Metal5 at both levels, and the grids use Metal5 (over
+the memories), TopMetal1 and TopMetal2. The chip's wires reach the signal
+pins from outside the edge: Metal2 on the north edge, Metal3 on the east and
+west edges, and Metal5 for the two clock pins. Each input port has an antenna
+diode beside its first gate inside the block, and the LEF gives the antenna
+areas of every pin.
+
+Timing views and the flat check
+-------------------------------
+
+The top was closed, at sign-off and in the flow, with each partition seen
+through the partition's Liberty views. Sign-off does not compare those views
+with the partition's layout, so a path that runs through both levels, or a
+clock arrival that the views round off, is timed only as far as the views
+describe it. The project's flat timing check covers that gap (project checks
+document, "Flat timing"): it links both levels' sign-off netlists, gives each
+of the four copies the partition's parasitics, and times every mode at the
+slow and fast corners with the top's constraints and the grade. Its last run
+passed in every session:
+
+.. figures from make checks-timing on the layouts of commit 9a6989d with the constraints of commit f255971
+
+====== ======== ============== ============= =====================================
+mode   corner   worst setup    worst hold    where
+====== ======== ============== ============= =====================================
+func   slow     +0.646 ns      +0.306 ns
+func   fast     +2.785 ns      +0.093 ns
+eol    slow     +0.061 ns      +0.237 ns     setup: the metal grid's read into
+                                             ``metal_rdata[21]``
+eol    fast     +2.720 ns      +0.038 ns     hold: a compound bank's address into
+                                             its memory
+shift  slow     +6.471 ns      +0.306 ns
+shift  fast     +7.427 ns      +0.093 ns
+====== ======== ============== ============= =====================================
+
+Its ``clk_core`` skew was 0.376 ns at the slow corner and 0.228 ns at the fast
+one, with an insertion delay of 2.775 ns, against 0.6 ns and 5.1 ns. The
+run used the constraints of commit f255971, which hold ``scan_en`` low in the
+functional modes and bound the shift-mode crossings into data pins without
+hold. The layouts were made with the constraints before that change, whose
+flat misses (``scan_en`` into the partitions' sample flops, -0.599 ns at end
+of life, and shift-mode hold on the partitions' crossings, -1.049 ns) are
+recorded in the run record "Top sign-off".
+
+End-of-life slack by clock, for each level and flat, is tabled in the run
+record "End-of-life slack" (``make eol-slack``).
+
+The end-of-life view (``LEVEL_eol_slow.lib``) holds the grade's end-of-life
+derates in its setup, hold, pulse width and period checks: against the slow
+view its setup checks are 0.05 to 0.46 ns longer and its hold checks 0.08 to
+0.38 ns longer. Its clock-to-output arcs and clock tree arcs are the slow
+view's, without derates, since the timer that writes the views leaves
+derates out of those arcs. A chip that times end of life with this view
+must therefore still derate the block's clock-to-output arcs late, by up to
+the grade's 1.12, or time with the slow view and the grade instead.
+
+Grade script
+------------
+
+``long_life_grade.tcl`` is the product's long-life grade, which both levels'
+constraints source and the flow reads too. It takes the mode from
+``SIGNOFF_MODE`` (``func``, ``eol`` or ``shift``) and the corner from
+``SIGNOFF_ROLE`` (``slow`` or ``fast``), as a Tcl variable or from the
+environment, and defaults to ``func`` at the slow corner.
+
+- On-chip variation: early 0.95 and late 1.05 on cell and net delays in every
+  mode.
+- End of life: at the slow corner a late derate of 1.12 on every cell, at the
+  fast corner 1.12 late on the clock path's cells only, since clock cells age
+  while they are gated.
+- Transition limits in every mode: 1.0 ns on data nets and 0.5 ns on clock
+  nets.
+- ``long_life_trunk_rule`` creates the non-default rule ``trunk_2w2s``, twice
+  the width and spacing on Metal4 and Metal5, for the clock trunks. The clock
+  tree step calls it; the timers never do.
+- With ``SDC_TIMING_VIEW`` set in the environment, no derate is applied, so
+  that a timing view is written without them and the level that reads it
+  derates its arcs once.
