@@ -41,7 +41,7 @@ First review
      - Every node is written in every march, with 0xFFFF where no pair of
        adjacent live rays brackets it; a channel with a no-path time gets zero
        weight.
-     - ``+test=steep`` (1,285 of 2,048 transmit nodes without a path),
+     - ``+test=steep`` (1,244 of 2,048 transmit nodes without a path),
        ``+test=empty_iface``; model ``NoPathTest``.
    * - 3
      - ``rst_core_n`` alone after an odd number of register requests clears
@@ -205,11 +205,19 @@ in it and who ran its cases on copies of the unit bench and the model.
        no receive time on any element, against 352 of 512 at 16.25 rows; this
        recurs every 1.6 mm of water path.
      - high
-     - Open. Suggested: anchor the surface node at least 16 rows below the
-       surface (``(zs + 2047) >> 10``) and write the two nodes above it from
-       the gradient; a model test comparing coverage at ``zs`` of 1,024 and
-       1,040.
-     - None yet; the model and the RTL agree bit for bit on the fault.
+     - The surface node row is ``k1 = (zs + 1279) >> 10``, the first node
+       row at least 4 rows below the surface, and the two nodes above it are
+       written from the pair's vertical time gradient (``T - 16 dtv`` and
+       ``T - 32 dtv``). At 16.0 rows, rows 16 to 31 now get 5,632 of 8,192
+       receive times. The suggested margin of 16 rows was not taken: it
+       extrapolates up to 32 rows, and below a surface at 17 rows it puts
+       24.4% of the receive times inside the aperture more than 2 samples
+       from Fermat's, against 4.2% with 4 rows (``python3 -m unittest
+       model.test_model`` at ffe7da5). The rows just below the surface
+       now have the fewest receive times when it lies 4 rows above a node row.
+     - Model ``SurfaceNodeRowTest`` (fails on the old rule and on a 16-row
+       margin); ``+test=node_row`` bit for bit (240 of 2,048 words differ
+       on the old RTL); the ray unit bench's ``node_row_refracted`` scene.
    * - 17
      - The turnaround budget rested on the water march, but the shared
        refraction unit sets a floor of 25,600 cycles and deposition stalls add

@@ -157,13 +157,13 @@ case                frames what it exercises
 ``workload``        2      A surface 3.5 mm deep, tilted 3 degrees on a 60 mm radius, moving to
                            3.8 mm and 4 degrees on a 50 mm radius in frame 1, with five point
                            flaws. Profiles span rows 34.2 to 39.1 and 36.1 to 43.3. Refracted
-                           grids have 519 and 1,102 no-path transmit nodes and 683 and 714
+                           grids have 405 and 992 no-path transmit nodes and 508 and 556
                            no-path receive nodes. No pixel saturates.
 ``steep``           1      A surface tilted -18 degrees on an 80 mm radius that rises above row
                            16 at line 31, into the rows that the water-only receive grids cannot
                            reach. 327 of the 512 plane-wave rays and 688 of the 1,024 element rays
-                           are dropped beyond the critical angle, leaving 1,285 of 2,048 transmit
-                           nodes and 1,939 of 4,096 receive nodes with no path.
+                           are dropped beyond the critical angle, leaving 1,244 of 2,048 transmit
+                           nodes and 1,840 of 4,096 receive nodes with no path.
 ``empty_iface``     1      Interface records of zero. The interface image is zero, so every
                            line's peak is row 0 and the profile is zero. The metal shots come from
                            the scene of the workload's first frame.
@@ -177,6 +177,11 @@ case                frames what it exercises
                            eight weights change. Frame 1 is synthesized at 1,500 m/s. The
                            generator checks that frame 1 differs from a run without the writes
                            and that frame 0 differs from a run that takes them at once.
+``node_row``        1      A level surface 3.2074 mm deep, which the tracker places exactly on
+                           node row 2 (``zs`` of 2,048) in 8 of the 16 node columns and within
+                           9 units (0.14 row) of it in the others. The generator checks that rows 32 to 47
+                           between two such columns have receive times, which they lacked while
+                           the surface node could lie on the surface.
 =================== ====== ========================================================================
 
 Model tests
@@ -203,6 +208,12 @@ test                         checks                                        delib
                              surface at row 40 on the vertical angle,      extrapolation, which leaves them
                              against water plus metal row times (within    with no path
                              2/64 sample)
+``SurfaceNodeRowTest``       level surfaces at 16.0, 16.25 and 32.0 rows:  the surface node on the surface
+                             every element has receive times within 8      (``(zs + 1023) >> 10``), which
+                             lines of its own in the 16 rows below; at     leaves rows 16 to 31 and 32 to 47
+                             17 and 24 rows at most 10% of the receive     with no receive time; a margin
+                             times inside the aperture lie over 2 samples  of 16 rows, which puts 24% and
+                             from Fermat's                                 19% over 2 samples
 ``FlatEnvelopeTest``         flat and symmetric envelopes give the peak    a fit that takes the last of equal
                              row, a two-row plateau its middle, and an     maxima
                              empty image a zero profile and level normals
