@@ -95,6 +95,28 @@ foreach box $channel_boxes {
     $blockage setSoft
 }
 
+# MEMORY CORNERS
+# Global routing overflowed only at the west ends of the memories' pin
+# edges, where the nets that reach the first pins turn the corner through
+# the densest logic of the column. Cells are kept out of a corner box there,
+# which leaves its lower layers to those wires.
+set corner_size 60
+foreach inst $memories {
+    set box [$inst getBBox]
+    set pins_low [expr {[$inst getOrient] eq "R0"}]
+    set edge [expr {$pins_low ? [$box yMin] : [$box yMax]}]
+    set depth [expr {round($corner_size * $micron)}]
+    set x_low [expr {[$box xMin] - $depth}]
+    set x_high [expr {[$box xMin] + $depth}]
+    if {$pins_low} {
+        odb::dbBlockage_create $block $x_low [expr {$edge - $depth}] $x_high $edge
+        odb::dbBlockage_create $block $x_low $edge [$box xMin] [expr {$edge + $depth}]
+    } else {
+        odb::dbBlockage_create $block $x_low $edge $x_high [expr {$edge + $depth}]
+        odb::dbBlockage_create $block $x_low [expr {$edge - $depth}] [$box xMin] $edge
+    }
+}
+
 # EAST MARGIN
 # A net between two strips of the memory column must pass a pair of
 # memories, and the 7.68 um margin east of them is the shortest way. It
