@@ -146,7 +146,7 @@ the list.
 Cases
 -----
 
-All cases use the same ray table, and all but the saturation case share the
+All cases but ``level_pair`` use the same ray table, and all but the saturation case share the
 workload's registers: ``T0_OFFSET`` 320 (5 samples), ``APERTURE`` 64 and a
 taper of weights from 64 at the array's ends to 128 in the middle. Figures are
 those printed by the generator.
@@ -182,6 +182,14 @@ case                frames what it exercises
                            9 units (0.14 row) of it in the others. The generator checks that rows 32 to 47
                            between two such columns have receive times, which they lacked while
                            the surface node could lie on the surface.
+``level_pair``      1      Its own ray table: the receive fan spans 26.5 degrees each way, and
+                           its first two rays have the same tan (-0.5) and a secant one step
+                           apart, so in the water-only march they meet node column ``e - k`` on
+                           node row ``k`` at one X and at different times, the case where the
+                           deposition takes ``f = 0``. Weights differ for every element (40 +
+                           13e). Of the 120 such pairs, 54 lie on node rows 1 to 4, which the
+                           interface sweep reads. The generator checks that there are at least
+                           10 there and that swapping the two rays changes the frame.
 =================== ====== ========================================================================
 
 Model tests

@@ -1,4 +1,5 @@
 import argparse
+import math
 import os
 import sys
 import time
@@ -105,6 +106,25 @@ def case_node_row():
     return {'regs': regs, 'scenes': scenes}
 
 
+def level_pair_table():
+    """Ray table whose fan starts with two directions of equal tan and sec one step apart.
+
+    Both rays of such a pair take one path, so in the water-only march they meet
+    node column e - k of element e on node row k at one X, at different times."""
+    table = scene.ray_table(fan_span=26.5)
+    table[engine.FAN_BASE] = scene.direction_word(math.atan(-2047.8 / 4096))
+    table[engine.FAN_BASE + 1] = scene.direction_word(math.atan(-2048.3 / 4096))
+    return table
+
+
+def case_level_pair():
+    regs = base_registers()
+    regs['WEIGHT'] = [40 + 13 * e for e in range(engine.ELEMENTS)]
+    scenes = [scene.Scene(depth=3.6e-3, tilt=2.0, radius=70e-3, flaws=FLAWS, interface_amplitude=1600,
+                          flaw_amplitude=200, t0_offset=regs['T0_OFFSET'], seed=81)]
+    return {'regs': regs, 'scenes': scenes, 'table': level_pair_table()}
+
+
 CASES = {
     'workload': case_workload,
     'steep': case_steep,
@@ -113,6 +133,7 @@ CASES = {
     'late_delays': case_late_delays,
     'config_change': case_config_change,
     'node_row': case_node_row,
+    'level_pair': case_level_pair,
 }
 
 
@@ -192,6 +213,35 @@ def claims_node_row(result):
     ]
 
 
+def level_pairs(table, regs):
+    """(element, k) where the fan's first two rays meet a node column at one X with different times."""
+    pairs = []
+    for e in range(engine.ELEMENTS):
+        rays = engine.source_rays(('element', e), table, None, None, regs, True)
+        for k in range(1, engine.NODE_ROWS):
+            first, second = rays[0][k], rays[1][k]
+            if first[0] == second[0] and first[0] % (1 << 15) == 0 and 0 <= first[0] >> 15 < engine.NODE_COLUMNS \
+                    and first[1] >> 8 != second[1] >> 8:
+                pairs.append((e, k))
+    return pairs
+
+
+def claims_level_pair(result):
+    definition = result['definition']
+    regs = engine.frame_registers(definition['regs'])
+    pairs = level_pairs(result['table'], regs)
+    swapped = dict(result['table'])
+    swapped[engine.FAN_BASE], swapped[engine.FAN_BASE + 1] = swapped[engine.FAN_BASE + 1], swapped[engine.FAN_BASE]
+    swapped_words, _ = engine.run_frames(regs, swapped, result['records'], 1)
+    weights = regs['WEIGHT']
+    return [
+        ('level pairs on interface node rows 1 to 4', sum(1 for _, k in pairs if k <= 4) >= 10),
+        ('the level pairs\' first ray sets the frame (swapping the two changes it)',
+         swapped_words[0] != result['words'][0]),
+        ('every weight different', len(set(weights)) == engine.ELEMENTS),
+    ]
+
+
 CLAIMS = {
     'workload': claims_workload,
     'steep': claims_steep,
@@ -200,6 +250,7 @@ CLAIMS = {
     'late_delays': claims_late_delays,
     'config_change': claims_config_change,
     'node_row': claims_node_row,
+    'level_pair': claims_level_pair,
 }
 
 
@@ -260,7 +311,7 @@ def record_lines(record):
 def generate(name):
     """Runs the model on one case and returns its files' contents and debug results."""
     definition = CASES[name]()
-    table = scene.ray_table()
+    table = definition.get('table') or scene.ray_table()
     records = []
     for frame_scene in definition['scenes']:
         records.extend(frame_scene.records(scene.water_angles()))

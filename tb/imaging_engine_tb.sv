@@ -1031,13 +1031,12 @@ module imaging_engine_tb;
   // and later from the record of angle 8 on, before angle 9 is armed. Each
   // armed frame is abandoned ARM_TIMEOUT_CYCLES after its arming, and the
   // next frame arms again. Once sample_valid falls, the frame is fired from
-  // angle 8 and streamed bit for bit.
+  // angle 8 and streamed bit for bit. The case has a different weight for
+  // every element and pairs of receive rays that meet a node column at one X.
   task automatic test_stuck_valid();
     realtime seen;
 
-    load_case("workload");
-    pulser.frames = 1;
-    memory.frames = 1;
+    load_case("level_pair");
     power_up();
     configure();
 
