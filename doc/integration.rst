@@ -101,6 +101,8 @@ The three clocks are asynchronous to one another, and the block assumes no
 phase between them. Each enters on its own edge and is buffered inside the
 block, so the chip drives each pin with a single clock net.
 
+.. figures from make handoff on the layouts of commit 9a6989d
+
 =============== ========== ========= ===================== ===================== =====================
 clock           pin        period    insertion, slow       insertion, typical    insertion, fast
 =============== ========== ========= ===================== ===================== =====================
@@ -237,6 +239,8 @@ every clock gate and takes the raw reset ports to the registers. Chains
 ``2p`` and ``2p+1`` run through partition copy ``g_part[p].u_part``; copy 0
 is the northern one.
 
+.. figures from the chain listings and make checks-scan, on the layouts of commit 9a6989d
+
 ================ ============================== ============ =============================== =================
 chains           ports                          flops        clocks                          lockup latches
 ================ ============================== ============ =============================== =================
@@ -274,12 +278,14 @@ The specification allows 3% of static drop per rail through both levels,
 1.0% in the partition and 2.0% in the top, measured from ideal supplies at
 the feed points:
 
+.. figures from the top's sign-off run and make checks-power, on the layouts of commit 9a6989d
+
 =========================================== ============= ============= ======================
 analysis                                    ``VDD``       ``VSS``       power
 =========================================== ============= ============= ======================
 sign-off, partition                         0.029%        0.028%        12.75 mW, workload
 sign-off, top                               0.22%         0.21%         80.7 mW, workload
-our own, both levels added at the worst     0.903%        1.104%        default activity
+our own, both levels added at the worst     0.902%        1.104%        default activity
 partition copy (``g_part[2]``)
 =========================================== ============= ============= ======================
 
@@ -288,7 +294,8 @@ default activity draws more power than the workload, and about 0.25% on
 sign-off's. If the chip holds the whole path from its pads to the cells to
 3%, its own grid up to the strap ends has about 1.9% per rail left. Our own
 analysis is the project checks document's supply check (``make
-checks-power``), at the typical corner.
+checks-power``), at the typical corner; the top alone reads 1.140% on
+``VDD`` and 1.330% on ``VSS`` there.
 
 Sign-off puts the block's power on the workload's activity at 80.7 mW
 (typical corner): 51.3 mW in the memories and the partitions, each partition
