@@ -49,6 +49,7 @@ module beam_partition_tb;
   logic [10:0] cfg_addr = '0;
   logic [15:0] cfg_data = '0;
   logic [1:0]  part_id = '0;
+  logic        test_mode = 0;
   logic [1:0]  scan_out;
 
   beam_partition dut (
@@ -75,7 +76,7 @@ module beam_partition_tb;
     .cfg_data     (cfg_data),
     .part_id      (part_id),
     .scan_en      (1'b0),
-    .test_mode    (1'b0),
+    .test_mode    (test_mode),
     .scan_in      (2'b00),
     .scan_out     (scan_out)
   );
@@ -256,6 +257,7 @@ module beam_partition_tb;
   int     done_count = 0;
   int     fault_count = 0;
   int     ready_count = 0;
+  longint done_edge = 0;      // clk_core edge that raised the last acq_done
 
   always @(posedge clk_core) begin
     if (watching && rst_core_n) begin
@@ -263,6 +265,8 @@ module beam_partition_tb;
         fail("acq_done high for more than one cycle");
       if (acq_fault && fault_q)
         fail("acq_fault high for more than one cycle");
+      if (acq_done && !done_q)
+        done_edge = cycle;
       if (acq_done) begin
         done_count++;
         if (!last_sample_sent)
@@ -337,13 +341,17 @@ module beam_partition_tb;
   task automatic expect_quiet(input int span, input string what);
     int dones;
     int readies;
+    int faults;
     dones   = done_count;
     readies = ready_count;
+    faults  = fault_count;
     core_cycles(span);
     if (acq_ready || ready_count != readies)
       fail($sformatf("acq_ready rose %s", what));
     if (done_count != dones)
       fail($sformatf("acq_done %s", what));
+    if (fault_count != faults)
+      fail($sformatf("acq_fault %s", what));
   endtask
 
   task automatic cfg_write(input bit register, input logic [10:0] address, input logic [15:0] data);
@@ -447,6 +455,61 @@ module beam_partition_tb;
       fail($sformatf("acq_ready still high after acq_done %s", what));
   endtask
 
+  // DISARM
+  // Places a start so that it is sampled on the given clk_core edge.
+  task automatic start_on_edge(input longint sampling_edge, input string what);
+    while (cycle < sampling_edge - 1)
+      core_cycles(1);
+    if (cycle != sampling_edge - 1)
+      fail($sformatf("start %s placed %0d edges late", what, cycle + 1 - sampling_edge));
+    pulse_start(0);
+  endtask
+
+  // A start that the capture drops must leave it idle, with no fault.
+  task automatic expect_lost_start(input string what);
+    expect_quiet(300, what);
+    arm_requested = 0;
+  endtask
+
+  // CUT RECORDS
+  bit rest_sent = 0;
+
+  task automatic send_rest(input int first);
+    for (int index = first; index < 1024; index++) begin
+      sample_valid = 1;
+      sample_data  = record_b[index];
+      sample_cycles(1);
+    end
+    sample_valid = 0;
+    noise();
+    rest_sent = 1;
+  endtask
+
+  // Cuts record B after sample cut with a reset while the rest of the record
+  // is still sent, and raises acq_start with the release. In test mode the
+  // release reaches the logic at once, so the start is taken on the first
+  // edge.
+  task automatic cut_by_reset(input bit core, input bit sample, input int cut, input string what);
+    last_sample_sent = 0;
+    for (int index = 0; index <= cut; index++) begin
+      sample_valid = 1;
+      sample_data  = record_b[index];
+      sample_cycles(1);
+    end
+    rest_sent = 0;
+    fork
+      send_rest(cut + 1);
+    join_none
+    rst_core_n   = !core;
+    rst_sample_n = !sample;
+    #170ns;
+    rst_core_n   = 1;
+    rst_sample_n = 1;
+    pulse_start(0);
+    wait (rest_sent);
+    wait_ready(1, 200, what);
+  endtask
+
   // SWEEPS
   // Pixels follow px_start after first_gap cycles and then every two cycles
   // or more. In a metal sweep the grid writes of the case go in during the
@@ -532,7 +595,8 @@ module beam_partition_tb;
   // The capture cases of the interface document, each capture checked by an
   // interface sweep with the registers at their reset values.
   task automatic run_capture();
-    int faults;
+    int     faults;
+    longint abort_edge;
     part_id = 2'd2;
     load_grid();
 
@@ -597,6 +661,29 @@ module beam_partition_tb;
     expect_quiet(300, "after the capture of a start held after an abort");
     sweep(SWEEP_INTERFACE_B, 11, 0);
 
+    // the last cycles of the disarm, counted in edges from the one that
+    // samples the abort or raises acq_done
+    arm_on_high_valid();
+    core_cycles(10);
+    abort_edge = cycle + 1;
+    pulse_abort();
+    start_on_edge(abort_edge + 15, "15 edges after an abort");
+    wait_ready(1, 150, "for a start 15 edges after an abort");
+    core_cycles(5);
+    abort_edge = cycle + 1;
+    pulse_abort();
+    start_on_edge(abort_edge + 16, "16 edges after an abort");
+    expect_lost_start("after a start 16 edges after an abort");
+
+    arm_on_high_valid();
+    capture(0, 0, "before a start 13 edges after acq_done");
+    start_on_edge(done_edge + 13, "13 edges after acq_done");
+    wait_ready(1, 150, "for a start 13 edges after acq_done");
+    capture(1, 0, "of a start 13 edges after acq_done");
+    start_on_edge(done_edge + 14, "14 edges after acq_done");
+    expect_lost_start("after a start 14 edges after acq_done");
+    sweep(SWEEP_INTERFACE_B, 10, 0);
+
     // a start during a sample-domain reset in the disarm after an abort
     arm_on_high_valid();
     core_cycles(10);
@@ -629,6 +716,39 @@ module beam_partition_tb;
     arm_on_high_valid();
     capture(0, 0, "after a sample-domain reset");
     sweep(SWEEP_INTERFACE_A, 10, 0);
+
+    // Test mode: records cut by a core reset, then by both resets, each with
+    // a start at the release, and a sample reset in mid-record. The cut after
+    // sample 301 leaves 75 words crossed, an odd count, so a sample end that
+    // kept its word toggle through the reset would hand the core a word that
+    // was never recorded.
+    test_mode = 1;
+    arm_on_high_valid();
+    cut_by_reset(1, 0, 301, "after a core reset in test mode");
+    capture(0, 0, "after a core reset in test mode");
+    expect_quiet(200, "after a capture in test mode");
+    sweep(SWEEP_INTERFACE_A, 10, 0);
+
+    arm_on_high_valid();
+    cut_by_reset(1, 1, 301, "after both resets in test mode");
+    capture(0, 0, "after both resets in test mode");
+    sweep(SWEEP_INTERFACE_A, 10, 0);
+
+    arm_on_high_valid();
+    faults = fault_count;
+    play(1, 301, 0);
+    sample_valid = 1;
+    rst_sample_n = 0;
+    sample_reset(100);
+    core_cycles(20);
+    if (fault_count != faults + 1)
+      fail("no single acq_fault for a sample-domain reset during a record in test mode");
+    sample_valid = 0;
+    expect_quiet(300, "after a sample-domain reset during a record in test mode");
+    arm_on_high_valid();
+    capture(1, 0, "after a sample-domain reset in test mode");
+    sweep(SWEEP_INTERFACE_B, 10, 0);
+    test_mode = 0;
   endtask
 
   // SEQUENCE
