@@ -122,21 +122,58 @@ address name         use
 ======= ============ ===============================================
 
 After ``px_start`` the partition counts the sweep's pixels and interpolates
-their receive times ahead of time. The first ``px_valid`` must come at least 10
-cycles after ``px_start`` (the transmit interpolator waits 16), later ones once
-every two cycles at the earliest, and each ``psum_valid`` follows its
-``px_valid`` after 11 cycles in every copy.
+their receive times ahead of time. A sweep has exactly 2,048 pixels (interface)
+or 8,192 (metal), and no ``px_valid`` may follow its last pixel before the next
+``px_start``. The first ``px_valid`` must come at least 10 cycles after
+``px_start`` (the transmit interpolator waits 16), later ones once every two
+cycles at the earliest, and each ``psum_valid`` follows its ``px_valid`` after
+11 cycles in every copy.
 
-The capture takes these cases as follows: ``acq_start`` while armed is
-ignored; ``acq_start`` during a sample-domain reset gives ``acq_fault``; a
-start in the few cycles after done or abort, while the capture disarms, is held
-and served afterwards; ``acq_abort`` wins over ``acq_start`` in the same cycle;
-``acq_ready`` stays high through the record until done, abort or fault (it may
-fall from the start of a sample-domain reset, a few cycles ahead of the fault).
-``psum_data`` is defined only while ``psum_valid`` is high. A grid write on the configuration bus
-takes the grid memory's port in its cycle; a grid read of the interpolator that
-meets it is made in a later cycle, and the sweep does not slow down. The
-sequencer writes no grid during a sweep.
+``psum_data`` is defined only while ``psum_valid`` is high. In other cycles the
+lanes go on computing on the held pixel and on the last RF word that each lane
+read, so the bus changes without ``psum_valid`` and must be ignored there.
+
+A grid write on the configuration bus takes the grid memory's port in its
+cycle; a grid read of the interpolator that meets it is made in a later cycle,
+and the sweep does not slow down. The sequencer writes no grid during a sweep.
+
+The capture takes these cases as follows:
+
+========================================== =============================================
+case                                       outcome
+========================================== =============================================
+``acq_start`` while armed                  ignored
+``acq_start`` during a sample-domain reset ``acq_fault``
+``acq_abort`` and ``acq_start`` together   the abort wins
+``acq_start`` while the capture disarms    held, and armed when the disarm ends, except
+                                           in the disarm's last cycle (see below)
+========================================== =============================================
+
+``acq_ready`` stays high through the record until done, abort or fault. It may
+fall from the start of a sample-domain reset, a few cycles ahead of the fault.
+
+After ``acq_done`` or an abort the capture disarms for 16 core cycles, so that
+the sample end sees the arming fall before it is armed again. The disarm also
+waits for the sample end to go idle, which at the stated clock rates happens
+within those 16 cycles, so the length is fixed. A start sampled in the
+disarm's last cycle is dropped: the capture stays idle and gives neither
+``acq_ready`` nor ``acq_fault``. The sequencer must place no start there, or
+must start again when ``acq_ready`` does not come. Counted in ``clk_core``
+edges from the edge that samples ``acq_abort`` or the one that raises
+``acq_done``, a start sampled on edge n has this outcome:
+
+================================= ============== ==============
+outcome                           n, abort       n, done
+================================= ============== ==============
+held, armed as the disarm ends    1 to 15        0 to 13
+dropped                           16             14
+taken as an ordinary start        17 and later   15 and later
+================================= ============== ==============
+
+With ``test_mode`` high the partition's reset synchronizers are bypassed. Each
+reset then acts and releases at the port itself, so the logic behind a port
+leaves reset at the release, and a start given with the release is taken on
+the next edge. The capture and the sweeps otherwise work as in functional mode.
 
 Registers
 ---------
