@@ -41,7 +41,7 @@ PLACED_imaging_engine := build/imaging_engine/3_1_scan_chains.odb
 
 # Placement density leaves room for the clock tree and repair buffers.
 PLACE_DENSITY_beam_partition := 0.62
-PLACE_DENSITY_imaging_engine := 0.55
+PLACE_DENSITY_imaging_engine := 0.50
 
 GRADE := constraints/long_life_grade.tcl
 PYTHON_EXE ?= python3
