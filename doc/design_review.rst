@@ -231,6 +231,104 @@ in it and who ran its cases on copies of the unit bench and the model.
        The budget is restated in the specification.
      - The ray unit bench's limit of 30,000 cycles holds only for the deep
        profile; the searched worst case is not yet a test.
+   * - 21
+     - The marcher pulses ``done`` while a lane is still depositing. A
+       lane's busy flag leaves out the records in its queue, so a lane that
+       sits for its one idle cycle between two pairs reads as idle once the
+       refraction unit has emptied. Refracted march with the profile ``zs`` =
+       1024, 1024, 1048, 1138, 1293, 1469, 1645, 1820, 1996, 2172, 2348, 2523,
+       2699, 2875, 3050, 3226, 3402, 3528, 3515, 3376, 3201, 3025, 2849, 2673,
+       2498, 2322, 2146, 1971, 1795, 1619, 1443, 1312 (normals by the
+       tracker's rule), ``WATER_ROW_TIME`` 42109, ``METAL_ROW_TIME`` 10785,
+       ``SPEED_RATIO`` 15993, ``T0_OFFSET`` 244, a receive fan spaced evenly
+       in angle from -18.7 to +14.4 degrees and plane waves steered 0.2 to
+       71.9 degrees in metal: ``done`` comes at cycle 26,629 with lane 1 in a
+       pair of element 15, and 159 node writes follow, the last 306 cycles
+       later. The unit bench fails (98 nodes of grid 23 unwritten 200 cycles
+       after ``done``). The RTL on main passes this scene but fails a similar
+       one (ridge profile, fan of 19 degrees, 84 late writes), so the hazard
+       is older than the queue, which makes it more likely by holding two
+       records after the unit empties. The sequencer starts the angle 0 sweep
+       on ``march_done``, so the late writes race its grid reads, and the
+       march and turnaround figures taken at ``done`` read short.
+     - high
+     - Open. Suggested: the lane stays busy while it has claimed records
+       (``busy = (state != IDLE) || write_req || (claimed != 0)``). On a copy
+       of the branch's RTL with that change both scenes pass with no write
+       after ``done`` (26,935 and 29,296 cycles), and ``wide_fan_refracted``
+       is unchanged at 34,262. The unit bench should fail on any grid write
+       after ``done``, since its wait of 200 cycles hides shorter overruns.
+     - None yet
+   * - 22
+     - The worst case of the new schedule is not derived, and a search
+       exceeds the figure that the specification gives. The profile ``zs`` =
+       1993, 1942, 1766, 1620, 1528, 1394, 1260, 1146, 1059, 1026, 1069, 1115,
+       1069, then 1024 on lines 13 to 31, with ``WATER_ROW_TIME`` 46811,
+       ``METAL_ROW_TIME`` 12521, ``SPEED_RATIO`` 15313 (water 1,400 m/s, metal
+       5,234 m/s), ``T0_OFFSET`` 25, a receive fan of -67.4 to +67.2 degrees
+       spaced evenly in tangent and plane waves steered 65.4 down to 24.1
+       degrees in metal, marches in 35,011 cycles (37,365 on main), against
+       34,262 in the Frame budget table and as the worst found. That is about
+       37,260 of turnaround, a margin of 2,740 rather than 3,500. It came from
+       about 11,600 marches of random search and hill climbing in the unit
+       bench, so the true maximum is unknown. The stated bound of 38,272 plus
+       2,251 is itself 40,523, above the requirement, and it leaves out the
+       write port (four lanes filling at once share one write a cycle), the
+       water march, the long beats of item 24 and the surface node's dtv pass,
+       which is never overlapped and so holds the shared interpolator for nine
+       cycles while the other lane waits.
+     - medium
+     - Open. Suggested: a bound that includes these terms and shows
+       40,000 for every accepted profile, or a schedule with that margin by
+       construction (for example a deposition rate that keeps the longest
+       pair within the queue's slack). Until then the specification should
+       give 34,262 as a measured figure, not as the upper end of the march.
+       The scene above belongs in the unit bench under the 35,700 limit, and
+       the search that made the committed scenes should be committed with them.
+     - None yet
+   * - 23
+     - The turnaround basis disagrees with itself. The Frame budget table
+       gives tracker 2,214 and drain 500 (2,714), the Ray marcher section
+       says about 2,250 more than the march, and the microarchitecture
+       document uses a measured 2,251.
+     - low
+     - Open. Suggested: one figure for tracker and drains, with the run
+       that measured it, used in all three places.
+     - None yet
+   * - 24
+     - The floor of 25,600 cycles counts one long beat for each plane-wave
+       ray. A plane-wave ray lengthens every beat in which it sits in stage A
+       or B, so when lanes on angle sources and lanes on element sources
+       interleave in the refraction unit, each plane-wave ray can cost two
+       long beats, up to 1,024 cycles more. ``wide_fan_refracted`` has 557
+       long beats for 512 plane-wave rays (counted on a copy of the unit bench).
+     - low
+     - Open. Suggested: state the floor with this term, or keep element rays
+       out of the unit until the angle sources have left stage B.
+     - None yet
+   * - 25
+     - Cost and timing of the change. The record queue adds 1,212 cells
+       (two 125-bit entries a lane), and the refraction unit's record
+       registers now fan out to eight entries of 125 bits across the marcher.
+       The overlap also starts a node at count 3, which launches the existing
+       path from a lane's row test through ``pick`` and the 28-bit ``n - m``
+       into ``divisor`` in one more state. Synthesis was not run in this
+       review, so neither was timed.
+     - low
+     - Open. Suggested: check both paths in the next synthesis at the slow
+       corner, and buffer the record registers' fanout if it needs it.
+     - None yet
+   * - 26
+     - Style. In ``ray_lane.sv`` ``result_write`` is a two-term statement of
+       about 130 characters. ``RECORD_BITS`` is the literal 125 rather than
+       the sum of the record fields, so a field width change breaks the queue
+       silently. The new microarchitecture section opens with an outline of
+       itself.
+     - low
+     - Open. Suggested: split ``result_write`` into its two terms, derive
+       ``RECORD_BITS`` from the fields, and open the section with the design.
+     - None yet
+
 
 Found during verification
 -------------------------
