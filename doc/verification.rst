@@ -338,11 +338,21 @@ imaging_engine  23 of 30       18 of 20       bench of 5cb22ce
 beam_partition  22 of 30       9 of 20        RTL of 521b675, bench before this change
 beam_partition  22 of 30       9 of 20        bench of 5cb22ce
 beam_partition  25 of 30       16 of 20       with the partition bench of 5b26dd4
+beam_partition  26 of 30       17 of 20       with the partition bench of b768876
 =============== ============== ============== ==========================================
 
-The top still misses its bar of 26 of 30. The partition meets its control bar
-of 14 of 20 and misses 26 of 30 by one. The mutant checks took 6.7 and 5.8
+The top still misses its bar of 26 of 30. The mutant checks took 6.7 and 5.8
 minutes at six jobs, and the partition's 3.6 minutes with its own bench.
+
+The partition now meets both bars. Its last row comes from
+``signoff run signoff/beam_partition.toml --only design,bench,coverage,mutants
+-j 6`` on a clean clone of commit 54f9ec1, whose partition bench is that of
+b768876. The capture run catches part 27 and part 108. The mutant check took
+7.0 minutes there, against 8.5 minutes for the bench before it on commit
+0213959 in the same session, so the machine's load and not the new cases sets
+most of the difference from the 3.6 minutes above. The check still ends FAIL
+only because the pending row for the partition's mutants now has nothing under
+it and must be removed.
 The reset run now adds a core reset early in a record. It was written for the
 mutant that leaves partition 3's core reset stuck high: that capture stays
 armed through the reset with its word count, so it writes the next record of
@@ -353,7 +363,10 @@ the arming of the slow shot, also missed it, since the sample reset of that
 step cleared the capture.
 
 The survivors that are left, with the reason for each. The reasons come from
-reading the RTL against the documents. None was checked by simulation. "Masked" means that
+reading the RTL against the documents. The top's were not checked by
+simulation. Each partition survivor was also made by hand in a copy of the RTL
+outside the repository, and every partition run passes with it, from a zero,
+an all-ones and a random start. "Masked" means that
 the sequencer waits for all four partitions, so a capture in ``g_part[0]``
 that is ready or done early changes nothing while the other three are right.
 
@@ -381,19 +394,14 @@ part 8                                                       the clocks to run w
                                                              it takes the reset value on the first edge.
 top 16      the tracker's fit count is never reset           It is cleared when the tracker starts and
                                                              read only after that.
-part 2,     ``test_mode`` selection of a partition's reset   Only with ``test_mode`` high, which both
-part 27     synchronizer                                     benches keep low. In test mode a sample
-                                                             reset still disarms the capture through
-                                                             the core's view of ``rst_sample_n``, and
-                                                             the sample end goes idle before any flag
-                                                             crosses, so we found no port-visible
-                                                             consequence of the release timing.
-part 108    the disarm wait's length                         The wait ends after 13 core cycles instead
-                                                             of 15, still over four sample edges, so
-                                                             the sample end sees the disarm and a held
-                                                             start is served as before, two cycles
-                                                             earlier. The documents give no length for
-                                                             the disarm.
+part 2      ``test_mode`` selection of the capture's cross   In test mode the core end of the crossings
+            reset                                            then leaves reset two core cycles after
+                                                             the ports. Both ends are cleared by the
+                                                             same reset, and the sample end needs at
+                                                             least two sample periods after a release
+                                                             before any flag that crosses can change,
+                                                             so the longer hold is never seen. The
+                                                             capture run's test-mode cases pass with it.
 part 12     the sample end never leaves the ready state      The capture disarms about five sample
                                                              periods after sample 1,023, before a further
                                                              word could complete at the stated clock
@@ -401,16 +409,22 @@ part 12     the sample end never leaves the ready state      The capture disarms
 part 91     the sweep's last pixel never found               The walker then wraps to line 0 after the
                                                              last pixel with no segment loaded, and the
                                                              next ``px_start`` clears it. Only pixels
-                                                             beyond the sweep's count would show it.
+                                                             beyond the sweep's count would show it,
+                                                             which the interface document forbids and
+                                                             the RTL's own assertion flags.
 part 24,    RF reads between pixels, and the channel-pair    Change only ``psum_data`` between valid
-part 104    register loaded between pixels                   pixels, as for top 3. The interface
-                                                             document gives no value for ``psum_data``
-                                                             outside ``psum_valid``, and the RTL changes
-                                                             it in every cycle, so neither bench reads
-                                                             it there.
+part 104    register loaded between pixels                   pixels, as for top 3. Between beats the
+                                                             lanes go on computing on the held pixel
+                                                             and the last RF word read, so the bus
+                                                             holds no value worth a rule, and the
+                                                             interface document says to ignore it
+                                                             there. A rule that shows these mutants,
+                                                             such as holding the last beat, would need
+                                                             an RTL change, and the RTL is frozen.
 part 105    the walker fetches past the last segment         Only reads after the sweep's last pixel,
                                                              whose data no output uses. A grid write
-                                                             still takes the port first.
+                                                             still takes the port first. Only a pixel
+                                                             beyond the sweep's count would use them.
 =========== ================================================ ==========================================
 
 Two control survivors of the top, whose draw passes, were not analysed:
@@ -450,7 +464,12 @@ plusargs                                            what it runs
                                                     and start in one cycle, armed and idle, with a full
                                                     record after each; a start in the disarm after an
                                                     abort, and one during a sample reset in that disarm;
-                                                    a sample reset at sample 500; a capture again. Each
+                                                    starts on the disarm's boundary edges (15 and 16
+                                                    after an abort, 13 and 14 after a done); a sample
+                                                    reset at sample 500; a capture again. Then in test
+                                                    mode, records cut after sample 301 by a core reset
+                                                    and by both resets, each with a start at the
+                                                    release, and a sample reset at sample 301. Each
                                                     record taken is checked by an interface sweep.
 both again with ``+seed=2 +verilator+rand+reset+2`` From a random start state, with other pixel gaps.
 =================================================== =====================================================
@@ -462,25 +481,43 @@ has been sent, and that ``acq_ready`` rises only for a start that no done,
 fault or abort has answered, falls only within six cycles of a done, a fault,
 an abort or the start of a sample reset, and stays low while ``sample_valid``
 has been high since the start. Each capture case also checks its own outcome:
-one fault, a held start served, or no ready and no done for a record. A
-missing or short case file fails the run, and a run ends at 2 ms.
+one fault, a held start served, or no ready, no done and no fault for a record
+or a dropped start. A missing or short case file fails the run, and a run ends
+at 2 ms.
+
+The test-mode cut after sample 301 leaves an odd number of words crossed
+(75), so a sample end that kept its word toggle through the reset would hand
+the core a word that was never recorded, and the start at the release puts the
+capture in the armed state before the core's synchronizer has caught up.
 
 Where the documents leave a choice, the bench takes these rules:
 
 - ``acq_ready`` may fall as a sample reset begins, two or three cycles before
   the ``acq_fault`` that the reset causes, since the core end of the crossing
   is cleared by that reset at once.
-- A start "in the few cycles after done or abort" is sent four cycles after
-  ``acq_done`` is seen and two cycles after an abort.
+- Besides the boundary edges that the interface document gives, a start in
+  the disarm is sent four cycles after ``acq_done`` is seen and two cycles
+  after an abort.
 - ``psum_data`` is read only with ``psum_valid``.
 
-The four runs took 0.09 to 0.20 s each under the sign-off command's coverage
-check (``--only design,bench,coverage``), beside 24.9 s for the top's seven
-runs, so 25.5 s of the 40 s allowed. Coverage of the partition rose from 97.0%
-of lines and 96.4% of branches by the top's bench alone to 98.8% (397 of 402)
-and 98.2% (165 of 168). The partition bench catches part 5 and 17 (the metal
-sweep's aperture of 45), 10 (capture run), and 93, 94, 95, 102, 103, 106 and
-107 (sweeps run). Each check was seen to fail: a short ``psum_metal.hex`` and a
+In the run of commit 54f9ec1 named under the mutant check, the four runs took
+0.05 to 0.22 s each (0.48 s together) under the coverage check, beside 29.5 s
+for the top's seven runs, so 30.0 s of the 40 s allowed. The capture run ends
+at 726 us of simulated time. Coverage of the partition is 99.5% of lines (400
+of 402) and 99.4% of branches (167 of 168), against 97.0% and 96.4% by the
+top's bench alone. The only code not reached is the walker's loss of its
+loaded segment at a segment end with the next one not yet fetched
+(``rtl/grid_bilinear.sv`` lines 153 and 154), which the prefetch is meant to
+prevent at the stated pixel rate. The partition bench catches part 5 and 17 (the
+metal sweep's aperture of 45), 10, 27 and 108 (capture run), and 93, 94, 95,
+102, 103, 106 and 107 (sweeps run).
+
+Each check was seen to fail. The disarm checks failed with the start moved by
+one edge (the dropped start on edge 15 or 17 after an abort and 13 or 15 after
+a done, the held start on edge 16 after an abort and 14 after a done). Copies
+of the RTL with part 27 and part 108 made by hand fail the capture run with
+``acq_done before sample 1,023 of a record was sent`` and ``acq_ready rose
+after a start 16 edges after an abort``. Earlier, a short ``psum_metal.hex`` and a
 missing ``grid.hex`` fail the run, and copies of the RTL outside the
 repository with a fault made by hand (``low_flag`` stuck high, a start in the
 disarm taken as a fault, the grid read granted during a write, register writes
