@@ -242,8 +242,10 @@ grid write meets a grid read in a partition  the write goes first; the read foll
 Resets
 ------
 
-Each reset asserts asynchronously and releases through a synchronizer. The
-clocks must run while a reset is low. No port accepts a transfer while the
+Each reset asserts asynchronously and releases through a synchronizer. An
+output that a reset clears takes its reset value as the reset falls, without a
+clock edge, even while the clocks are stopped. The clocks must then run for the
+reset's minimum length before its release. No port accepts a transfer while the
 logic behind it is in reset: ``reg_ack`` stays low while either the register
 port or the core domain is in reset, ``line_valid`` and ``shot_req`` are low
 during a core reset, and samples are not taken during a sample-domain reset.
@@ -277,3 +279,11 @@ reset: ``rst_core_n`` and ``rst_reg_n`` are seen by ``clk_reg`` (40 ns), and
 ``rst_sample_n`` by ``clk_sample`` (25 ns). After release, the first access at
 each port is allowed in the first cycle in which that port's logic is out of
 reset.
+
+With ``test_mode`` high every clock gate is open and every reset bypasses its
+synchronizer, so that scan controls the resets. A domain then leaves reset at
+the release itself, and the register port acknowledges a read raised with the
+release of ``rst_core_n`` and ``rst_reg_n`` two ``clk_reg`` edges earlier than
+in functional mode. The engine's frames are not defined in test mode, because
+the registers behind the open gates load in every cycle, so ``test_mode``
+must stay low in operation.

@@ -158,7 +158,10 @@ plusargs                                    case             what it checks beyo
                                                              water-only rebuild.
 ``+test=resets +verilator+rand+reset+2``    workload, 1      From a random start state: all three resets together,
                                                              every reset value, writes to unlisted and read-only
-                                                             addresses; each reset alone while idle; core, port and
+                                                             addresses; each reset alone while idle; a read raised at
+                                                             the release of the core and port resets, which must be
+                                                             acknowledged exactly two ``clk_reg`` edges earlier with
+                                                             ``test_mode`` high; core, port and
                                                              both resets swept over 44 core cycles of a ray table
                                                              write; a sample reset in each of eight sample cycles
                                                              (two word transfers) of a record; sixteen sample resets
@@ -166,15 +169,21 @@ plusargs                                    case             what it checks beyo
                                                              a request waits for its acknowledge; a core reset at
                                                              sample 60 to 200 of the record of angle 8, whose rest is
                                                              still sent; the frame in full.
-``+test=stuck_valid``                       workload, 1      ``sample_valid`` held high from before the first arming,
+``+test=stuck_valid``                       level_pair, 1    ``sample_valid`` held high from before the first arming,
                                                              then from the record of angle 8 on. Each time two frames
                                                              in turn must set ``STATUS.arm_timeout`` with no request
                                                              and nothing counted or streamed, the second 4,036 to
                                                              4,176 cycles after the first is read, and the one
                                                              abandoned after the sweep of angle 8 within 8,152 to
                                                              8,392 cycles of the end of its record. Once
-                                                             ``sample_valid`` falls the frame is fired from angle 8
-                                                             and streamed bit for bit.
+                                                             ``sample_valid`` falls, the clocks stop while the first
+                                                             shot waits for its acknowledge and all three resets fall
+                                                             together: ``shot_req``, ``line_valid``, ``reg_ack`` and
+                                                             ``reg_rdata`` must be clear before any clock edge. The
+                                                             clocks run again for the resets' minimum lengths,
+                                                             ``STATUS`` reads zero, and the frame is configured,
+                                                             fired and streamed bit for bit.
+``+test=node_row``                          node_row, 1      A level surface exactly on node row 2, bit for bit.
 =========================================== ================ =======================================================
 
 Outcomes of the reset sweep

@@ -11,11 +11,13 @@ module imaging_engine_tb;
   logic clk_core = 0;
   logic clk_sample = 0;
   logic clk_reg = 0;
+  bit   clocks_held = 0;            // each clock stops low after its current cycle
 
   initial begin
     void'($value$plusargs("period_ns=%f", core_period_ns));
     #0.71ns;
     forever begin
+      wait (!clocks_held);
       clk_core = 1;
       #(core_period_ns * 0.5ns);
       clk_core = 0;
@@ -26,6 +28,7 @@ module imaging_engine_tb;
   initial begin
     #3.37ns;
     forever begin
+      wait (!clocks_held);
       clk_sample = 1;
       #(sample_period_ns * 0.5ns);
       clk_sample = 0;
@@ -36,6 +39,7 @@ module imaging_engine_tb;
   initial begin
     #11.93ns;
     forever begin
+      wait (!clocks_held);
       clk_reg = 1;
       #(register_period_ns * 0.5ns);
       clk_reg = 0;
@@ -64,6 +68,7 @@ module imaging_engine_tb;
   logic         reg_ack;
   logic [31:0]  reg_rdata;
   logic [11:0]  scan_out;
+  logic         test_mode = 0;
   int           fires;
   int           fire_record;
   logic         record_active;
@@ -92,7 +97,7 @@ module imaging_engine_tb;
     .reg_ack      (reg_ack),
     .reg_rdata    (reg_rdata),
     .scan_en      (1'b0),
-    .test_mode    (1'b0),
+    .test_mode    (test_mode),
     .scan_in      (12'h000),
     .scan_out     (scan_out)
   );
@@ -339,6 +344,34 @@ module imaging_engine_tb;
     completed_frames = 0;
     master.expect_value(WATER_ROW_TIME, 32'hACF9, 32'hFFFF, 1);
     master.expect_value(CTRL, 32'h0);
+  endtask
+
+  // With every clock stopped low, all three resets fall together, and every
+  // output that a reset clears must show it before any clock edge. The clocks
+  // then run again for each reset's minimum length before its release.
+  task automatic stopped_clock_reset(input int frame);
+    clocks_held = 1;
+    #(register_period_ns * 1ns);
+    note($sformatf("clocks stopped with shot_req %b, line_valid %b, reg_ack %b", shot_req, line_valid, reg_ack));
+    rst_core_n = 0;
+    rst_sample_n = 0;
+    rst_reg_n = 0;
+    #1ns;
+    if (shot_req !== 1'b0 || line_valid !== 1'b0 || reg_ack !== 1'b0 || reg_rdata !== 32'h0)
+      fail($sformatf("outputs not cleared by resets with the clocks stopped: shot_req %b, line_valid %b, reg_ack %b, reg_rdata 0x%0h",
+                     shot_req, line_valid, reg_ack, reg_rdata));
+    #1ns;
+    pulser.restart(frame);
+    memory.restart(frame);
+    clocks_held = 0;
+    fork
+      core_reset();
+      sample_reset();
+      register_reset();
+    join
+    completed_frames = 0;
+    master.expect_value(WATER_ROW_TIME, 32'hACF9, 32'hFFFF, 1);
+    master.expect_value(STATUS, 32'h0);
   endtask
 
   // FRAMES
@@ -915,8 +948,29 @@ module imaging_engine_tb;
     quiet_checks();
   endtask
 
+  // Edges of clk_reg from the release of the core and register-port resets
+  // to the acknowledge of a read raised at the release.
+  task automatic release_latency(output int edges);
+    @(negedge clk_reg);
+    rst_core_n = 0;
+    rst_reg_n = 0;
+    #(CORE_RESET_NS * 1ns);
+    rst_core_n = 1;
+    rst_reg_n = 1;
+    edges = 0;
+    fork
+      master.expect_value(T0_OFFSET, 0, 32'hFFFF, 1);
+      do begin
+        @(posedge clk_reg);
+        edges++;
+      end while (reg_ack !== 1'b1 && edges < 1000);
+    join
+  endtask
+
   task automatic test_resets();
     int arming_delay;
+    int functional_edges;
+    int test_edges;
 
     load_case("workload");
     pulser.frames = 1;
@@ -932,6 +986,20 @@ module imaging_engine_tb;
     sample_reset();
     master.expect_value(T0_OFFSET, 32'h1234, 32'hFFFF, 1);
     check_status_flags(0, "sample reset while idle");
+
+    // In test mode the resets bypass their synchronizers, so the register
+    // port leaves reset two clk_reg edges earlier. The frame is not run
+    // there, since its function is not defined in test mode.
+    release_latency(functional_edges);
+    test_mode = 1;
+    release_latency(test_edges);
+    test_mode = 0;
+    note($sformatf("read acknowledged %0d clk_reg edges after the resets' release, %0d in test mode",
+                   functional_edges, test_edges));
+    if (test_edges != functional_edges - 2)
+      fail($sformatf("in test mode a read was acknowledged %0d clk_reg edges after the release, expected %0d",
+                     test_edges, functional_edges - 2));
+
     random_phase(core_period_ns);
     core_reset();
     master.expect_value(T0_OFFSET, 0, 32'hFFFF, 1);
@@ -1063,6 +1131,17 @@ module imaging_engine_tb;
     pulser.restart(0);
     adc.stuck_valid = 0;
 
+    // the clocks stop while the first shot of the next frame is requested
+    pulser.slow_record = 0;
+    pulser.slow_latency = 3000;
+    wait_request(0, 0);
+    repeat (random_range(100, 400))
+      @(posedge clk_core);
+    if (!shot_req)
+      fail("the slow shot request is not pending");
+    stopped_clock_reset(0);
+    configure();
+    run_frames();
     play_frames(0, 0);
     quiet_checks();
   endtask
