@@ -146,6 +146,35 @@ set bounds {}
 for {set copy 0} {$copy < 3} {incr copy} {
     lappend bounds [expr {([lindex $core_y $copy] + [lindex $core_y [expr {$copy + 1}]]) / 2}]
 }
+proc band_of {y} {
+    set band 0
+    foreach bound $::bounds {
+        if {$y >= $bound} break
+        incr band
+    }
+    return $band
+}
+
+# A memory's read leaves little for clock variation, and the transmit-time
+# grids' capture registers lie across the line between the two middle
+# bands. Each memory's capture registers go to one band, that of most of
+# them, so that the memory and its registers share the trunk down to it.
+set memory_band {}
+foreach memory $memories {
+    set votes {}
+    set registers {}
+    foreach iterm [$memory getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        foreach register [through_buffers $iterm forward] {
+            lappend registers $register
+            dict incr votes [band_of [expr {[lindex [$register getLocation] 1] / double($micron)}]]
+        }
+    }
+    set band [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+    foreach register $registers { dict set memory_band [$register getName] $band }
+    puts "[$memory getName]: capture registers to band $band of bands $votes"
+}
+
 set boundary_count 0
 foreach iterm $sinks {
     set inst [$iterm getInst]
@@ -156,11 +185,10 @@ foreach iterm $sinks {
         incr boundary_count
         continue
     }
-    set y [expr {[lindex [$inst getLocation] 1] / double($micron)}]
-    set band 0
-    foreach bound $bounds {
-        if {$y >= $bound} break
-        incr band
+    if {[dict exists $memory_band [$inst getName]]} {
+        set band [dict get $memory_band [$inst getName]]
+    } else {
+        set band [band_of [expr {[lindex [$inst getLocation] 1] / double($micron)}]]
     }
     if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
         $iterm connect [lindex $gate_nets $band]
@@ -483,6 +511,40 @@ for {set round 1} {$round <= 6} {incr round} {
     if {![dict size $last]} break
 }
 
+# MEMORY CLOCKS, ONCE BALANCED
+# Padding moves whole bands, so the leaf that was the earliest before it can
+# be late now: a transmit-time grid on a southern leaf read into registers
+# on a northern one came 0.46 ns after them at the slow corner. Each memory
+# hangs once more on the earliest leaf of its capture registers.
+estimate_parasitics -placement
+foreach memory $memories {
+    set leaves {}
+    foreach iterm [$memory getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        foreach register [through_buffers $iterm forward] {
+            set clock_pin [get_pins [[$register findITerm CLK] getName]]
+            dict set leaves [[[$register findITerm CLK] getNet] getName] [get_property $clock_pin arrival_max_rise]
+        }
+    }
+    set earliest [lindex [lsort -stride 2 -index 1 -real $leaves] 0]
+    set clock_pin [$memory findITerm A_CLK]
+    if {[[$clock_pin getNet] getName] ne $earliest} {
+        $clock_pin disconnect
+        $clock_pin connect [$block findNet $earliest]
+    }
+    puts "[$memory getName]: clock from $earliest once balanced, at [format %.3f [dict get $leaves $earliest]] ns"
+}
+estimate_parasitics -placement
+foreach pin $memory_pins {
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    regexp {^(.*_)[0-9]+$} [get_property $driver ref_name] -> family
+    foreach size {4 8 16} {
+        if {[get_property $pin slew_max] < $::env(MEMORY_CLOCK_SLEW)} break
+        replace_cell $driver $family$size
+        estimate_parasitics -placement
+    }
+}
+
 # TRUNK RULE
 # Every trunk net, from the clock pins to the partitions' pins and to the
 # roots of the leaf trees, padding included, takes the grade's wide rule
@@ -509,6 +571,72 @@ estimate_parasitics -placement
 foreach corner {slow fast} {
     puts "clock latency at the $corner corner, without derates"
     report_clock_latency -include_internal_latency -corner $corner -digits 3 -clock clk_core
+}
+
+# RESET TREES
+# A reset synchronizer's output reaches every register of its clock over
+# the whole column, and the placer's repairs strung it as one chain of up
+# to 45 buffers, whose release missed its recovery check by 0.06 ns at
+# sign-off. Those buffers are taken out, and the net is built again as a
+# tree: its sinks are halved along the longer side of their box until
+# eight or fewer remain, with a buffer at the middle of each half.
+proc reset_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            lappend ::reset_buffers [$inst getName]
+            lappend loads {*}[reset_loads [[$inst findITerm X] getNet]]
+        } else {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc reset_tree {net loads} {
+    if {[llength $loads] <= 8} {
+        foreach iterm $loads { $iterm connect $net }
+        return
+    }
+    set points [lmap iterm $loads {concat [[$iterm getInst] getLocation] [list $iterm]}]
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set points [lsort -integer -index $axis $points]
+    set half [expr {[llength $points] / 2}]
+    foreach part [list [lrange $points 0 [expr {$half - 1}]] [lrange $points $half end]] {
+        set x [expr {[tcl::mathfunc::round [expr {[::tcl::mathop::+ {*}[lmap point $part {lindex $point 0}]] / double([llength $part])}]]}]
+        set y [expr {[tcl::mathfunc::round [expr {[::tcl::mathop::+ {*}[lmap point $part {lindex $point 1}]] / double([llength $part])}]]}]
+        set name reset_tree_[incr ::reset_tree_count]
+        set master [expr {[llength $part] > 8 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+        set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+        set output [odb::dbNet_create $::block ${name}_out]
+        [$inst findITerm A] connect $net
+        [$inst findITerm X] connect $output
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        reset_tree $output [lmap point $part {lindex $point 2}]
+    }
+}
+
+set reset_tree_count 0
+set synchronizers [lmap inst [$block getInsts] {expr {[string match *_rst.stage2* [$inst getName]] ? $inst : [continue]}}]
+foreach sync $synchronizers {
+    foreach iterm [[[$sync findITerm Q] getNet] getITerms] {
+        set bypass [$iterm getInst]
+        if {![string match sg13g2_mux2_* [[$bypass getMaster] getName]]} continue
+        set net [[$bypass findITerm X] getNet]
+        set reset_buffers {}
+        set loads [reset_loads $net]
+        if {[llength $loads] <= 64} continue
+        if {[llength $reset_buffers]} { remove_buffers {*}$reset_buffers }
+        foreach load $loads { $load disconnect }
+        set before $reset_tree_count
+        reset_tree $net $loads
+        puts "[$sync getName]: [llength $loads] reset loads, [llength $reset_buffers] buffers taken out, [expr {$reset_tree_count - $before}] in the tree"
+    }
 }
 
 # REPAIR
