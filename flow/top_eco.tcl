@@ -115,8 +115,23 @@ proc pad_port_holds {} {
     }
     return [dict size $padded]
 }
+# HOLD AT THE PARTITIONS
+# Paths into a partition's inputs end on the hold checks of its timing
+# view, which sign-off read up to 0.04 ns tighter than the flow (the
+# sample ports straight into the partitions most of all), so the
+# partitions' two clock pins take PARTITION_HOLD_MARGIN more hold uncertainty.
+proc pad_partition_holds {} {
+    set partitions [get_cells -filter "ref_name == beam_partition"]
+    foreach partition $partitions {
+        foreach clock {clk_core clk_sample} {
+            set_clock_uncertainty -hold [expr {0.05 + $::env(PARTITION_HOLD_MARGIN)}] [get_pins [get_full_name $partition]/$clock]
+        }
+    }
+    return [llength $partitions]
+}
 estimate_parasitics -placement
 puts "end-of-life: registers padded at the ports: [pad_port_holds]"
+puts "end-of-life: partitions padded: [pad_partition_holds]"
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
 # HOLD IN SHIFT
@@ -133,6 +148,7 @@ read_sdc $::env(SDC)
 unset ::SIGNOFF_MODE
 estimate_parasitics -placement
 puts "shift: registers padded at the ports: [pad_port_holds]"
+puts "shift: partitions padded: [pad_partition_holds]"
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 report_worst_slack -min -digits 3
 detailed_placement

@@ -36,14 +36,14 @@ TRUNK_LAYERS_imaging_engine := Metal4-Metal5
 # into the memories keeps 0.15 ns more than elsewhere: with 0.1 one address
 # pin missed by 7 ps at sign-off's fast corner, whose capacitance is 0.88
 # of the flow's extraction.
-SETUP_MARGIN_imaging_engine := 0.05
-HOLD_MARGIN_imaging_engine := 0.03
+SETUP_MARGIN_imaging_engine := 0.15
+HOLD_MARGIN_imaging_engine := 0.06
 MEMORY_HOLD_MARGIN_imaging_engine := 0.15
 CAP_MARGIN_imaging_engine := 20
 SLEW_MARGIN_imaging_engine := 10
 
 # The ECO on the routed database sees extracted wires, as at the partition.
-ECO_SETUP_MARGIN_imaging_engine := 0.15
+ECO_SETUP_MARGIN_imaging_engine := 0.25
 ECO_CAP_MARGIN_imaging_engine := 10
 
 $(eval $(call routed_stages,imaging_engine))
@@ -55,10 +55,13 @@ $(eval $(call routed_stages,imaging_engine))
 # hold, since the port's launch moves by up to 0.11 ns between the flow,
 # sign-off and the flat check.
 PORT_HOLD_MARGIN_imaging_engine := 0.15
+# Sign-off read hold into the partitions' inputs 0.04 ns tighter than the
+# flow did, so those inputs take more margin.
+PARTITION_HOLD_MARGIN_imaging_engine := 0.05
 build/imaging_engine/stamps/top_eco: FORCE build/imaging_engine/5_4_eco.odb $(imaging_engine_views)
-	@flow/stamp.sh $@ "$(imaging_engine_routed_settings) $(PORT_HOLD_MARGIN_imaging_engine)" build/imaging_engine/5_4_eco.odb $(imaging_engine_views) $(OPEN) flow/top_eco.tcl
+	@flow/stamp.sh $@ "$(imaging_engine_routed_settings) $(PORT_HOLD_MARGIN_imaging_engine) $(PARTITION_HOLD_MARGIN_imaging_engine)" build/imaging_engine/5_4_eco.odb $(imaging_engine_views) $(OPEN) flow/top_eco.tcl
 build/imaging_engine/5_5_top_eco.odb: build/imaging_engine/stamps/top_eco
-	$(imaging_engine_routed_env) PORT_HOLD_MARGIN=$(PORT_HOLD_MARGIN_imaging_engine) STAGE_INPUT=build/imaging_engine/5_4_eco.odb STAGE_OUTPUT=build/imaging_engine/5_5_top_eco $(PNR) -log build/imaging_engine/5_5_top_eco.log flow/top_eco.tcl
+	$(imaging_engine_routed_env) PORT_HOLD_MARGIN=$(PORT_HOLD_MARGIN_imaging_engine) PARTITION_HOLD_MARGIN=$(PARTITION_HOLD_MARGIN_imaging_engine) STAGE_INPUT=build/imaging_engine/5_4_eco.odb STAGE_OUTPUT=build/imaging_engine/5_5_top_eco $(PNR) -log build/imaging_engine/5_5_top_eco.log flow/top_eco.tcl
 
 # The merged layout holds the partitions' own.
 build/imaging_engine/6_final.gds: build/beam_partition/6_final.gds
