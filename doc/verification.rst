@@ -247,6 +247,7 @@ metal pixels just below the surface                    ``workload``, ``steep``, 
 an aborted shot's leftover samples                     ``late_delays``, ``resets`` (eight sample
                                                        resets in mid-record)
 a configuration write during a frame                   ``config_change``; ``workload`` (weight)
+20, ``sample_valid`` never low after an arming         ``stuck_valid``
 ====================================================== ===========================================
 
 Findings 4 and 10 to 12 concern area, floorplan and timing, not function.
@@ -276,43 +277,51 @@ Where the documents leave a choice, the bench takes these rules:
 Results
 -------
 
-The seven runs were run under the sign-off command (``--only design,bench``)
-on the RTL of commit 521b675 and the bench of commit 5cb22ce. All seven print
-``BENCH PASS``, in 28.4 s of simulation together against the 40 s allowed.
-The reset run ends at 5.09 ms of simulated time, under the bench's own limit of
-6 ms.
+The nine runs were run under the sign-off command
+(``signoff run signoff/imaging_engine.toml --only design,bench``) on commit
+54d9e6b. All nine print ``BENCH PASS``, in 35.9 s of simulation together
+against the 40 s allowed. The reset run ends at 5.09 ms of simulated time,
+under the bench's own limit of 6 ms.
 
 ============================================ ========= ============================================
 run                                          time      result
 ============================================ ========= ============================================
 ``test=workload``                            4.5 s     pass, 4,096 words; ``angle_cycles`` 16,399,
-                                                       ``turnaround_cycles`` 34,350 (frames 0 and 1:
-                                                       34,350 and 33,997)
+                                                       ``turnaround_cycles`` 34,452 (frames 0 and 1:
+                                                       34,452 and 34,030)
 ``test=steep``                               2.4 s     pass, 2,048 words
-``test=empty_iface``                         2.9 s     pass, 2,048 words, three timeouts; the late
+``test=empty_iface``                         3.0 s     pass, 2,048 words, three timeouts; the late
                                                        acknowledge held off the next request for
                                                        6,174 cycles
-``test=saturation``                          4.4 s     pass, 2,713 words (665 before the reset)
-``test=late_delays``                         3.2 s     pass, 2,048 words, sample fault at sample 582
-``test=config_change``                       4.6 s     pass, 4,096 words
-``test=resets,verilator+rand+reset+2``       6.4 s     pass, 2,048 words, 1,235 register accesses,
-                                                       core reset at sample 105 of a record
+``test=saturation``                          5.0 s     pass, 2,713 words (665 before the reset)
+``test=late_delays``                         3.1 s     pass, 2,048 words, sample fault at sample 582
+``test=config_change``                       5.9 s     pass, 4,096 words
+``test=node_row``                            3.1 s     pass, 2,048 words
+``test=resets,verilator+rand+reset+2``       6.2 s     pass, 2,048 words, 1,237 register accesses,
+                                                       core reset at sample 86 of a record; a read
+                                                       acknowledged 8 ``clk_reg`` edges after the
+                                                       release, 6 in test mode
+``test=stuck_valid``                         2.9 s     pass, 2,048 words; ``STATUS.arm_timeout``
+                                                       read 26,756 cycles after the run started
+                                                       (the first frame rebuilds first), then 4,119,
+                                                       8,264 after the record of angle 8 and 4,090
 ============================================ ========= ============================================
 
 The turnaround grew from 24,711 to 35,758 cycles with the ray marcher's
-shared refraction engine, and is now 34,350 cycles, which leaves 5,650 of the
-40,000. Each run
-was repeated outside the sign-off command from an all-ones start or a random
-start, and all passed. Earlier, the stream comparison failed on rows
-32 to 47 of every line (128 of 2,048 words a frame) while the RTL still wrote
-the surface nodes of the previous rule.
+shared refraction engine, and is now 34,452 cycles, which leaves 5,548 of the
+40,000. The workload run was repeated with ``test_mode`` high outside the
+sign-off command and stopped at the watchdog before the first shot, which is
+why the interface document leaves frames in test mode undefined. Earlier, the
+stream comparison failed on rows 32 to 47 of every line (128 of 2,048 words a
+frame) while the RTL still wrote the surface nodes of the previous rule.
 
-The sign-off command's coverage check over the seven runs gives 98.8% of
-lines (1,951 of 1,975) and 97.8% of branches (918 of 939), against 90%. The
-mutant check is described below.
+The sign-off command's coverage check over the nine runs
+(``--only design,bench,coverage`` on the same commit) gives 99.15% of lines
+(1,983 of 2,000) and 98.3% of branches (923 of 939), against 90%, up from
+98.9% and 97.9%. The mutant check is described below.
 
 In the reset sweep the core reset found 25 writes acknowledged first and 19
-carried out after release; the register-port reset 25, 15 carried out and 4
+carried out after release; the register-port reset 25, 14 carried out and 5
 dropped; both together 25 and 19 dropped. In the arming sweep 7 resets ended
 in a timeout and 9 in a sample fault; on the commit before, the boundary lay
 between 34 and 30 cycles before the request.
@@ -329,7 +338,14 @@ The stand-in is not part of the repository. On the RTL itself, the stream
 comparison failed before the surface nodes landed (rows 32 to 47 of every line
 streamed as zero), and the late acknowledge check failed before the sequencer
 held the next capture off (angle 8 was requested 30 cycles after the
-acknowledge).
+acknowledge). The new checks were run on copies of the RTL outside the
+repository: the stuck_valid run fails on the sequencer before the arming
+time-out (no ``STATUS.arm_timeout`` 60,000 cycles after the run starts), on a
+ray lane that treats two rays at one X as an exact hit (1,704 of 2,048 words
+differ), and on a reset synchronizer whose second stage has no reset
+(``shot_req`` still high with the clocks stopped). The reset run fails on a
+reset synchronizer with its test-mode selection inverted (8 edges in test
+mode against 6 in functional mode).
 
 Mutant check
 ------------
@@ -344,14 +360,22 @@ level           all            control        run
 =============== ============== ============== ==========================================
 imaging_engine  22 of 30       18 of 20       RTL of 521b675, bench before this change
 imaging_engine  23 of 30       18 of 20       bench of 5cb22ce
+imaging_engine  24 of 30       18 of 20       commit 9e217da (RTL with the new surface rule)
+imaging_engine  25 of 30       18 of 20       commit 54d9e6b
 beam_partition  22 of 30       9 of 20        RTL of 521b675, bench before this change
 beam_partition  22 of 30       9 of 20        bench of 5cb22ce
 beam_partition  25 of 30       16 of 20       with the partition bench of 5b26dd4
 beam_partition  26 of 30       17 of 20       with the partition bench of b768876
 =============== ============== ============== ==========================================
 
-The top still misses its bar of 26 of 30. The mutant checks took 6.7 and 5.8
-minutes at six jobs, and the partition's 3.6 minutes with its own bench.
+The top still misses its bar of 26 of 30, by one. Its last two rows come from
+``signoff run signoff/imaging_engine.toml --only mutants -j 6`` on clean
+checkouts of those commits, in 10.2 and 8.7 minutes. With the new surface rule the
+draw changed in a few mutants of the deposition, all caught, and the survivors
+stayed the same. Top 3 is now proved equivalent by the sign-off command, and the
+``level_pair`` case of the stuck_valid run catches top 12. The earlier top
+checks took 6.7 and 5.8 minutes at six jobs, and the partition's 3.6 minutes
+with its own bench.
 
 The partition now meets both bars. Its last row comes from
 ``signoff run signoff/beam_partition.toml --only design,bench,coverage,mutants
@@ -372,8 +396,9 @@ the arming of the slow shot, also missed it, since the sample reset of that
 step cleared the capture.
 
 The survivors that are left, with the reason for each. The reasons come from
-reading the RTL against the documents. The top's were not checked by
-simulation. Each partition survivor was also made by hand in a copy of the RTL
+reading the RTL against the documents. Every top survivor passed all nine runs
+in the mutant check itself; beyond that the top's reasons were not checked by
+simulation, except for top 97 as noted below. Each partition survivor was also made by hand in a copy of the RTL
 outside the repository, and every partition run passes with it, from a zero,
 an all-ones and a random start. "Masked" means that
 the sequencer waits for all four partitions, so a capture in ``g_part[0]``
@@ -382,27 +407,32 @@ that is ready or done early changes nothing while the other three are right.
 =========== ================================================ ==========================================
 mutant      change                                           reason it survives
 =========== ================================================ ==========================================
-top 1       ``spine_acq_done`` of partition 0 inverted       The four captures see the same samples and
-                                                             clocks and report done in the same cycle,
-                                                             so the top's own view of partition 0 is
-                                                             never needed.
-top 3       ``odd3`` stuck low in a lane of partition 2      The pair sum is still right in every cycle
-                                                             that ``psum_valid`` marks; only
-                                                             ``psum_data`` between pixels changes, and
-                                                             the top reads it only when valid.
+top 1       ``spine_acq_done`` of partition 0 inverted       The four captures see the same clocks,
+                                                             ``sample_valid`` and control and report
+                                                             done in the same cycle, whatever their
+                                                             samples, so the top's own view of
+                                                             partition 0 is never needed. Different
+                                                             samples and a weight for every element
+                                                             (``level_pair``) do not change that.
 top 4       element rays take the refraction unit's long     Results are unchanged and only the march
-            beat                                             slows. The documents give the march as
-                                                             "about 28,500" cycles and the turnaround a
-                                                             40,000 cycle limit, which it still meets.
-top 12      quotient "exact" test with bit 25 inverted       Changes a node only where two adjacent live
-                                                             rays meet a node column at the same X.
-                                                             No case has such a pair.
+            beat                                             slows, by at most two cycles an element
+                                                             ray. The documents give measured march
+                                                             figures, not a bound that the bench could
+                                                             hold it to, and the turnaround still meets
+                                                             its 40,000 cycle limit (34,452).
 top 15,     a synchronizer stage or a valid bit that is      The register's input is cleared by the same
-top 21,     never reset                                      reset, and the interface document requires
-part 8                                                       the clocks to run while a reset is low, so
-                                                             it takes the reset value on the first edge.
+top 21,     never reset                                      reset, and every reset of its domain comes
+part 8                                                       through a synchronizer that holds the domain
+                                                             in reset for two edges after the release,
+                                                             even when the reset fell and rose with the
+                                                             clocks stopped. The register so takes its
+                                                             reset value before the domain runs. Only
+                                                             test mode releases at once, and frames are
+                                                             not defined there.
 top 16      the tracker's fit count is never reset           It is cleared when the tracker starts and
-                                                             read only after that.
+                                                             read only after that. A second frame with
+                                                             other data (workload) does not show it
+                                                             either, since each start clears it.
 part 2      ``test_mode`` selection of the capture's cross   In test mode the core end of the crossings
             reset                                            then leaves reset two core cycles after
                                                              the ports. Both ends are cleared by the
@@ -436,9 +466,18 @@ part 105    the walker fetches past the last segment         Only reads after th
                                                              beyond the sweep's count would use them.
 =========== ================================================ ==========================================
 
-Two control survivors of the top, whose draw passes, were not analysed:
-``record`` stuck high where a capture loads its held words (top 93), and the
-compound unit's ``collecting`` inverted at a sweep start (top 97).
+The two control survivors of the top, whose draw passes:
+
+- Top 93, ``record`` stuck high where a capture loads its held words. The
+  packing then also loads in sample periods outside a record, but the count
+  moves only with valid samples, so a slot so written is written again by the
+  next valid sample, and a held word is reloaded without a toggle, which the
+  core never reads. The next arming starts the count again at zero.
+- Top 97, the compound unit's ``collecting`` at a sweep start. As far as we read
+  the changed netlist, ``collecting`` then stays high outside sweeps. A copy of
+  the RTL in which ``collecting`` stays high after the last pixel passes the
+  workload and configuration-change runs, because ``psum_valid`` never comes
+  outside a sweep.
 
 Partition bench
 ~~~~~~~~~~~~~~~
@@ -543,4 +582,15 @@ Gaps
   acknowledge.
 - A ``CTRL.run`` clear before a frame's first request is not run, since the
   documents do not say whether the water-only rebuild belongs to the frame.
-- Only one seed is run for each test.
+- Only one seed is run for each test. The test-mode latency check was also
+  run with seeds 2 to 5 outside the sign-off command and gave 8 and 6 edges
+  each time.
+- No frame is run in test mode, since frames are not defined there.
+- The top's mutant check stays one short of its bar of 26 of 30. The five
+  survivors of the "all" draw have no consequence at the ports that the
+  documents allow (see the mutant check above), and top 4 would show only
+  against a bound on the march that the documents do not give.
+- A sample reset with the core clock stopped is not run. The core end of the
+  capture would not see it, so its outcome is not the one that the interface
+  document gives, and the rule that the clocks run for a reset's minimum
+  length excludes it.
