@@ -333,6 +333,7 @@ module ray_lane #(
         .test_en         (test_en),
         .water_only      (water_only),
         .surface_row     (surface_row),
+        .record_claim    (cross_admit[l]),
         .record_valid    (record_valid[l]),
         .record_ready    (record_ready[l]),
         .record_element  (record_element),

@@ -1,5 +1,7 @@
 // Metal march and node deposition of a marcher lane, one node row a cycle.
-module ray_lane_deposit (
+module ray_lane_deposit #(
+  parameter int RECORD_DEPTH = 2         // records that the lane can hold or have in the engine
+) (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               test_en,
@@ -7,8 +9,9 @@ module ray_lane_deposit (
   input  logic [47:0]        surface_row,     // k1 of node column j in bits 3j+2:3j
 
   // metal record from the refraction engine
+  input  logic               record_claim,    // pulse: a ray of this lane enters the engine
   input  logic               record_valid,    // pulse: the record is on the inputs
-  output logic               record_ready,    // the record buffer is free
+  output logic               record_ready,    // a queue entry is free for one more ray
   input  logic               record_element,
   input  logic [3:0]         record_index,
   input  logic [5:0]         record_ray,
@@ -57,19 +60,65 @@ module ray_lane_deposit (
   logic [4:0] head;                      // next node column of this row
   logic [4:0] ring [15];                 // the same of the rows after it, in turn
 
-  // RECORD BUFFER
-  // The next ray's record waits here while the pair before it is deposited.
-  logic               next_valid;
-  logic               next_element;
-  logic [3:0]         next_index;
-  logic [5:0]         next_ray;
-  logic               next_live;
-  logic [2:0]         next_first;
-  logic signed [23:0] next_x;
-  logic [26:0]        next_t;
-  logic signed [20:0] next_tan;
-  logic [19:0]        next_dtm;
-  logic [17:0]        next_dtv;
+  // RECORD QUEUE
+  // Records wait here in ray order while the pair before them is deposited.
+  // A ray claims its entry when it enters the engine, so its record always
+  // finds room. Entry 0 is the head and the others move up as it is taken,
+  // which keeps a multiplexer out of the head's paths into the ray records.
+  localparam int RECORD_BITS = 125;
+  localparam int COUNT_BITS  = $clog2(RECORD_DEPTH + 1);
+
+  logic                   next_valid;
+  logic                   next_element;
+  logic [3:0]             next_index;
+  logic [5:0]             next_ray;
+  logic                   next_live;
+  logic [2:0]             next_first;
+  logic signed [23:0]     next_x;
+  logic [26:0]            next_t;
+  logic signed [20:0]     next_tan;
+  logic [19:0]            next_dtm;
+  logic [17:0]            next_dtv;
+
+  logic [COUNT_BITS-1:0]  queued;        // records in the queue
+  logic [COUNT_BITS-1:0]  claimed;       // records in the queue or in the engine
+  logic [COUNT_BITS-1:0]  arrival;       // entry that an arriving record goes to
+  logic                   take;          // the head record becomes the current ray
+  logic [RECORD_BITS-1:0] record_word;
+  logic [RECORD_BITS-1:0] entry_word [RECORD_DEPTH + 1];
+
+  assign arrival     = take ? queued - 1'b1 : queued;
+  assign record_word = {record_element, record_index, record_ray, record_live, record_first, record_x, record_t,
+                        record_tan, record_dtm, record_dtv};
+
+  assign entry_word[RECORD_DEPTH] = record_word;
+
+  for (genvar e = 0; e < RECORD_DEPTH; e++) begin : g_entry
+    logic                   arrive;
+    logic                   move_up;
+    logic                   entry_clk;
+    logic [RECORD_BITS-1:0] word;
+
+    assign arrive  = record_valid && (arrival == COUNT_BITS'(e));
+    assign move_up = take && (queued > COUNT_BITS'(e + 1));
+
+    clock_gate u_entry_gate (
+      .clk     (clk),
+      .enable  (arrive || move_up),
+      .test_en (test_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= arrive ? record_word : entry_word[e+1];
+    end
+
+    assign entry_word[e] = word;
+  end
+
+  assign next_valid = (queued != '0);
+  assign {next_element, next_index, next_ray, next_live, next_first, next_x, next_t, next_tan, next_dtm,
+          next_dtv} = entry_word[0];
 
   // RAY RECORDS
   // The current ray keeps its values at its first row, from which it runs
@@ -152,7 +201,6 @@ module ray_lane_deposit (
 
   // ACTIONS
   logic slot_free;
-  logic take;
   logic take_early;
   logic new_source;
   logic fill_end;
@@ -188,7 +236,7 @@ module ray_lane_deposit (
   assign interp_hold  = (state == DIVIDE) || (state == NODE)
                      || (((state == UPPER) || (state == SECOND)) && !upper_path);
 
-  assign record_ready = !next_valid;
+  assign record_ready = (claimed != COUNT_BITS'(RECORD_DEPTH));
 
   // CONTROL
   always_ff @(posedge clk or negedge rst_n) begin
@@ -200,13 +248,11 @@ module ray_lane_deposit (
       early      <= 1'b0;
       upper_path <= 1'b0;
       write_req  <= 1'b0;
-      next_valid <= 1'b0;
+      queued     <= '0;
+      claimed    <= '0;
     end else begin
-      if (record_valid) begin
-        next_valid <= 1'b1;
-      end else if (take) begin
-        next_valid <= 1'b0;
-      end
+      queued  <= queued + COUNT_BITS'(record_valid) - COUNT_BITS'(take);
+      claimed <= claimed + COUNT_BITS'(record_claim) - COUNT_BITS'(take);
 
       if (gap_write || node_write || upper_write || second_write) begin
         write_req <= 1'b1;
@@ -277,7 +323,6 @@ module ray_lane_deposit (
   // is loaded.
   logic step_prev;
   logic step_cur;
-  logic buffer_clk;
   logic record_clk;
   logic prev_clk;
   logic cur_clk;
@@ -286,13 +331,6 @@ module ray_lane_deposit (
 
   assign step_prev = (state == PAIR) && rotate && (row >= {1'b0, prev_first});
   assign step_cur  = (state == PAIR) && rotate && (row >= {1'b0, cur_first});
-
-  clock_gate u_buffer_gate (
-    .clk     (clk),
-    .enable  (record_valid),
-    .test_en (test_en),
-    .gclk    (buffer_clk)
-  );
 
   clock_gate u_record_gate (
     .clk     (clk),
@@ -383,19 +421,6 @@ module ray_lane_deposit (
 
   // RECORDS AND ROW STEPS
   // A ray's x and t advance by 4 tan and 16 dtm a node row, below its first row.
-  always_ff @(posedge buffer_clk) begin
-    next_element <= record_element;
-    next_index   <= record_index;
-    next_ray     <= record_ray;
-    next_live    <= record_live;
-    next_first   <= record_first;
-    next_x       <= record_x;
-    next_t       <= record_t;
-    next_tan     <= record_tan;
-    next_dtm     <= record_dtm;
-    next_dtv     <= record_dtv;
-  end
-
   always_ff @(posedge record_clk) begin
     prev_tan    <= cur_tan;
     prev_dtm    <= cur_dtm;

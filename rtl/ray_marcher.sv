@@ -261,12 +261,12 @@ module ray_marcher #(
   endfunction
 
   // ADMISSION
-  // A lane has at most one ray in the engine and is admitted only while its
-  // record buffer is free, so every record is taken as soon as it is ready.
-  logic [SLOTS-1:0] in_flight;
+  // A lane may have as many rays in the engine as its record queue has free
+  // entries, so every record is taken as soon as it is ready. The queue lets
+  // the engine run on for the other lanes while one deposits a long pair.
   logic [LANE_BITS-1:0] last_admit;
 
-  assign {next_valid, next_lane} = round_robin(cross_valid & ~in_flight & record_ready, last_admit);
+  assign {next_valid, next_lane} = round_robin(cross_valid & record_ready, last_admit);
 
   always_comb begin
     cross_admit = '0;
@@ -329,7 +329,6 @@ module ray_marcher #(
       mode        <= 1'b0;
       next_source <= 5'd0;
       done        <= 1'b0;
-      in_flight   <= '0;
       last_admit  <= '0;
       last_write  <= '0;
       last_read   <= '0;
@@ -355,7 +354,6 @@ module ray_marcher #(
         done    <= 1'b1;
       end
 
-      in_flight <= (in_flight | cross_admit) & ~record_valid;
       if (admit) begin
         last_admit <= next_lane;
       end
