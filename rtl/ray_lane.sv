@@ -75,21 +75,31 @@ module ray_lane #(
   // delta * f builds up a cycle behind it. A node on the higher point takes
   // f = 256 (delta enters acc at the first step and is shifted up eight
   // bits), and level points (xh = xl) give f = 0. A surface node
-  // interpolates dtv first and then the time. The unit serves one lane at a
-  // time and puts the node values into that lane's result register as the
-  // last step ends, when the next node may start. Delta and the lower point's
-  // value are taken from the lane in the first cycle of each pass, which
-  // keeps the lane's comparisons off the last step's path.
+  // interpolates dtv first and then the time. The unit puts the node values
+  // into the result register of the lane served as the last step ends.
+  // Delta and the lower point's value are taken from the lane in the first
+  // cycle of each pass, which keeps the lane's comparisons off the last
+  // step's path.
+  //
+  // A new node may start its division in the cycle of the last quotient
+  // bits, so that its first cycle overlaps the last accumulation of the node
+  // before it (the tail). Delta, the lower value and acc are still that
+  // node's in the tail cycle, and the two lanes of a pair are then served at
+  // one node every four cycles. A dtv pass is never overlapped, because the
+  // time pass after it needs its result in its first cycle.
   logic       busy;
   logic       owner;
   logic [1:0] waiting;
   logic [2:0] count;
   logic       dtv_pass;
+  logic       tail;                      // the node before the current one takes its last step
+  logic       tail_owner;
   logic       exact_node;                // f = 256
   logic [1:0] quotient;                  // two quotient bits, added into acc a cycle later
 
   logic [1:0] want;
   logic       finish;
+  logic       overlap;
   logic       begin_node;
   logic       pick;
   logic       reissue;
@@ -99,7 +109,8 @@ module ray_lane #(
 
   assign want       = interp_start | waiting;
   assign finish     = busy && (count == 3'd4);
-  assign begin_node = (!busy || (finish && !dtv_pass)) && (want != 2'b00);
+  assign overlap    = busy && (count == 3'd3) && !dtv_pass;
+  assign begin_node = (!busy || (finish && !dtv_pass) || overlap) && (want != 2'b00);
   assign pick       = (want == 2'b11) ? !owner : want[1];
   assign reissue    = finish && dtv_pass;
   assign issue      = begin_node || reissue;
@@ -108,13 +119,19 @@ module ray_lane #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      busy     <= 1'b0;
-      owner    <= 1'b0;
-      waiting  <= 2'b00;
-      count    <= 3'd0;
-      dtv_pass <= 1'b0;
+      busy       <= 1'b0;
+      owner      <= 1'b0;
+      waiting    <= 2'b00;
+      count      <= 3'd0;
+      dtv_pass   <= 1'b0;
+      tail       <= 1'b0;
+      tail_owner <= 1'b0;
     end else begin
       waiting <= want & ~({1'b0, begin_node} << pick);
+      tail    <= begin_node && overlap;
+      if (begin_node && overlap) begin
+        tail_owner <= owner;
+      end
       if (begin_node) begin
         busy     <= 1'b1;
         owner    <= pick;
@@ -196,7 +213,7 @@ module ray_lane #(
 
   clock_gate u_acc_gate (
     .clk     (clk),
-    .enable  (issue || acc_step),
+    .enable  (issue || acc_step || tail),
     .test_en (test_en),
     .gclk    (acc_clk)
   );
@@ -217,18 +234,20 @@ module ray_lane #(
 
   // level points leave a zero remainder against an all-ones divisor: f = 0
   always_ff @(posedge divide_clk) begin
+    quotient <= {bit_a, bit_b};
     if (issue) begin
       remainder  <= exact ? 28'd0 : 28'(n);
       divisor    <= level ? '1 : d;
       exact_node <= exact;
     end else begin
       remainder <= rem_b;
-      quotient  <= {bit_a, bit_b};
     end
   end
 
+  // acc starts from zero after every node, and keeps its steps while a new
+  // node's division overlaps the last one
   always_ff @(posedge acc_clk) begin
-    acc <= issue ? 38'sd0 : acc_next;
+    acc <= (!busy || finish || tail) ? 38'sd0 : acc_next;
   end
 
   always_ff @(posedge pass_clk) begin
@@ -263,7 +282,7 @@ module ray_lane #(
   // node values into the result register of the lane served
   logic [1:0] result_write;
 
-  assign result_write = (finish && !dtv_pass) ? (2'b01 << owner) : 2'b00;
+  assign result_write = ((finish && !dtv_pass) ? (2'b01 << owner) : 2'b00) | (tail ? (2'b01 << tail_owner) : 2'b00);
 
   // LANES
   for (genvar l = 0; l < 2; l++) begin : g_lane
