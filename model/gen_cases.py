@@ -125,6 +125,23 @@ def case_level_pair():
     return {'regs': regs, 'scenes': scenes, 'table': level_pair_table()}
 
 
+def case_long_march():
+    # The worst march that a search over scenes found, through the tracker's
+    # own profile. The march time moves by hundreds of cycles with the last
+    # digits of these figures, so they are kept as the search left them.
+    water = 1408.994029
+    metal = 6320.0
+    regs = base_registers(water_speed=water)
+    regs['METAL_ROW_TIME'] = scene.row_time(metal)
+    regs['SPEED_RATIO'] = scene.speed_ratio(water, metal)
+    angles = scene.water_angles(metal_span=10.04696572, water_speed=water, steel_speed=metal)
+    scenes = [scene.Scene(depth=2.27131656e-3, tilt=-0.70473069, radius=0.91812066, flaws=FLAWS,
+                          interface_amplitude=1600, flaw_amplitude=200, water_speed=water, steel_speed=metal,
+                          t0_offset=regs['T0_OFFSET'], seed=71)]
+    return {'regs': regs, 'scenes': scenes, 'angles': angles,
+            'table': scene.ray_table(fan_span=55.78195667, angles=angles)}
+
+
 CASES = {
     'workload': case_workload,
     'steep': case_steep,
@@ -134,6 +151,7 @@ CASES = {
     'config_change': case_config_change,
     'node_row': case_node_row,
     'level_pair': case_level_pair,
+    'long_march': case_long_march,
 }
 
 
@@ -242,6 +260,16 @@ def claims_level_pair(result):
     ]
 
 
+def claims_long_march(result):
+    stats = result['debug'][0]['stats']
+    profile = result['debug'][0]['profile']
+    return [
+        ('over three quarters of the receive rays beyond the critical angle',
+         stats.get('dropped_element_rays', 0) > 3 * engine.ELEMENTS * engine.FAN_RAYS // 4),
+        ('surface at least 16 rows deep on every line', min(profile) >= 16 * 64),
+    ]
+
+
 CLAIMS = {
     'workload': claims_workload,
     'steep': claims_steep,
@@ -251,6 +279,7 @@ CLAIMS = {
     'config_change': claims_config_change,
     'node_row': claims_node_row,
     'level_pair': claims_level_pair,
+    'long_march': claims_long_march,
 }
 
 
@@ -311,10 +340,11 @@ def record_lines(record):
 def generate(name):
     """Runs the model on one case and returns its files' contents and debug results."""
     definition = CASES[name]()
-    table = definition.get('table') or scene.ray_table()
+    angles = definition.get('angles', scene.water_angles())
+    table = definition.get('table') or scene.ray_table(angles=angles)
     records = []
     for frame_scene in definition['scenes']:
-        records.extend(frame_scene.records(scene.water_angles()))
+        records.extend(frame_scene.records(angles))
     frames = len(definition['scenes'])
     changes = definition.get('changes', {})
     start = time.time()
