@@ -85,6 +85,7 @@
       "+test=late_delays",
       "+test=config_change",
       "+test=node_row",
+      "+test=long_march",
       "+test=resets +verilator+rand+reset+2",
       "+test=stuck_valid"
     ]

@@ -948,6 +948,22 @@ module imaging_engine_tb;
     quiet_checks();
   endtask
 
+  // The longest march that a search over scenes found: most receive rays lie
+  // beyond the critical angle, so a few pairs carry every node of a grid.
+  task automatic test_long_march();
+    load_case("long_march");
+    power_up();
+    configure();
+    run_frames();
+    play_frames(0, 0);
+    quiet_checks();
+    if (figure_frames != 1)
+      fail("the cycle figures of the frame were not read");
+    note($sformatf("long march: turnaround %0d cycles", turnaround_worst));
+    if (turnaround_worst > TURNAROUND_LIMIT)
+      fail($sformatf("turnaround_cycles %0d exceeds %0d", turnaround_worst, TURNAROUND_LIMIT));
+  endtask
+
   // Edges of clk_reg from the release of the core and register-port resets
   // to the acknowledge of a read raised at the release.
   task automatic release_latency(output int edges);
@@ -1164,6 +1180,7 @@ module imaging_engine_tb;
       "late_delays": test_late_delays();
       "config_change": test_config_change();
       "node_row": test_node_row();
+      "long_march": test_long_march();
       "resets": test_resets();
       "stuck_valid": test_stuck_valid();
       default: fail($sformatf("unknown test %s", test_name));
