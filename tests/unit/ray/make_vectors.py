@@ -59,6 +59,12 @@ def write_case(folder, name):
         _, seed, mode = name.split('_')
         water_only = (mode == 'water')
         zs, normals, table, regs = random_scene(int(seed))
+    elif name == 'wide_fan_refracted':
+        water_only = False
+        zs = scenes.WIDE_FAN_PROFILE
+        normals = scenes.normals_of(zs)
+        table = scenes.wide_fan_table()
+        regs = scenes.WIDE_FAN_REGS
     else:
         profile_name, water_only = CASES[name]
         zs = scenes.PROFILES[profile_name]

@@ -44,3 +44,27 @@ PROFILES = {
     'deep': [4064] * 32,
     'node_row': [0] * 8 + [1024] * 16 + [2048] * 8,
 }
+
+
+# WIDE FAN
+# The slowest refracted march that a search over profiles, fans and speeds
+# found: a receive fan of 69.6 degrees in water onto aluminium, whose few
+# refracted rays carry every node of a grid. The figures are kept as the
+# search left them, since the march time moves with their last digits.
+WIDE_FAN_REGS = {'WATER_ROW_TIME': 46733, 'METAL_ROW_TIME': 10370, 'SPEED_RATIO': 18460, 'T0_OFFSET': 320}
+WIDE_FAN_PROFILE = [3768, 3404, 2767, 2489, 2327, 2174, 2030, 1906, 1780, 1664, 1549, 1452, 1363, 1285, 1215, 1154,
+                    1105, 1062, 1105, 1101, 1101, 1112, 1113, 1037, 1139, 1171, 1201, 1251, 1312, 1381, 1458, 1285]
+
+
+def wide_fan_table():
+    table = {}
+    limit = math.tan(math.radians(69.56769734513355))
+    for i in range(64):
+        table[256 + i] = direction_word(math.atan(-limit + 2 * limit * i / 63))
+    span = 69.64420414781569
+    for a in range(8):
+        metal = math.radians(-span + 2 * span * a / 7)
+        table[320 + a] = direction_word(math.asin(math.sin(metal) * 1402.3361704884899 / 6320.0))
+    for a in (8, 9, 10):
+        table[320 + a] = direction_word(math.radians(5.0 * (a - 9)))
+    return table
