@@ -209,3 +209,108 @@ Units that are idle most of a frame (the ray marcher's lanes and refraction
 unit, the tracker) put their datapath registers behind ``clock_gate``
 instances, one for each register group, that open while the group is busy.
 Control registers stay on the free-running clock.
+
+Ray-marcher schedule and cycle budget
+-------------------------------------
+
+The turnaround requirement (40,000 cycles from the last RF read of angle 10 to
+the first RF read of angle 0) holds for every profile that the specification
+accepts only if the refracted march stays near its floor. This section gives
+the schedule of the marcher, where its cycles go, and the figures measured on
+the slowest profiles that we found.
+
+Service rate. The refraction unit takes one ray a beat and holds four rays, one
+in each of its stages. A beat is 16 cycles, or 18 while stage A or B holds a
+plane-wave ray. The refracted march has 512 plane-wave and 1,024 element rays,
+so the unit alone needs 512 x 18 + 1,024 x 16 = 25,600 cycles. Sources are dealt
+to the four lanes in order, and with the unit full each lane gets one record
+every four beats, 64 cycles (72 for plane waves), or 4,096 cycles for the 64
+rays of an element source.
+
+Deposition cost. A lane deposits each pair of consecutive rays in one pass over
+the 16 node rows, so its work for a pair is
+
+- 16 cycles, one for each node row,
+- 1 cycle for each node column written as no path,
+- 8 cycles for an interpolated node (the issue, four divide steps, the last
+  accumulation, the lane's result register and the write),
+- 14 cycles for a surface node (a dtv pass, a time pass and the write of the
+  node above it).
+
+Every node of a grid is written once, so a source costs its lane at most
+63 x 16 + 16 (the fill after the last ray) + 240 x 8 + 16 x 14 = 3,168 cycles,
+against 4,096 of the unit's service. On average a lane keeps up with a quarter
+to spare. The two lanes of a pair share one node interpolator. It starts the
+next node in the last divide step of the node before, so a node occupies it
+for four cycles and both lanes get one node every eight cycles, their own
+latency, even when both interpolate at once. A dtv pass is never overlapped,
+since the time pass that follows needs its result in its first cycle.
+
+Worst burst. The cost is not spread evenly over the rays. When most rays of a
+receive fan lie beyond the critical angle (about 13 degrees in water for
+aluminium, ``SPEED_RATIO`` near 4.5), the eight to ten rays that refract carry
+all 256 nodes of the grid between them, and one pair can take 2,000 cycles
+while the unit offers the lane a record every 64. The elements dealt together
+to the four lanes have the same fan, so all four lanes meet their burst within
+a few rays of each other, and the unit then waits for all of them.
+
+Record queue. Each lane has a queue of two ray records, and a lane may have as
+many rays in the unit or in its queue as the queue has entries. A ray claims
+its entry when it enters the unit, so its record always finds room. With one
+entry (the design before the queue) a lane that ran one pair late lost its
+beat in the unit, and the lanes stayed in step, so that their bursts came
+together. With two, the unit serves the other lanes with a second ray each
+while one lane deposits a long pair, the lanes drift apart in phase, and a
+lane behind takes up to two records in 64 cycles once its burst is over. No
+queue of practical depth hides a whole burst (2,000 cycles would need about 32
+entries), so the gain is not derived but measured. A third entry measured
+about 600 cycles better on the searched worst profile (before the interpolator
+change) for another 125 register bits a lane, and was left out.
+
+Bound. With the four lanes in step, the loss in a round of four sources is at
+most the cost of the longest pair less 64, since every other pair fits in its
+beat: 3,168 - 62 x 16 - 64 = 2,112 cycles. Six rounds give
+25,600 + 6 x 2,112 = 38,272 cycles of march, which with the measured 2,251
+cycles of tracker and drains is about 40,500 of turnaround. This bound leaves
+out the write port, which one write a cycle serves for all lanes, and the water
+march, so it does not prove the requirement. The RTL before the queue came
+within 100 cycles of the bound. The margin with the queue rests on the search
+below.
+
+Search. We searched for the slowest march with the ray marcher's RTL in the
+unit bench's harness under Verilator, outside the repository's runs, with
+about 10,000 marches. A random search covered receive fans of 5 to 70 degrees
+in water (spaced evenly in angle or in tangent), plane waves steered to 0 to 85
+degrees in metal, water at 1,400 to 1,560 m/s, metals at 4,700 to 6,320 m/s,
+and plane, curved, wavy and random profiles between 16 and 63 rows, with the
+tracker's normals. The worst cases were then improved by hill climbing on the
+fan, the steering, the speeds, the offset and tilt of the profile and on runs
+of single lines. A second search took scenes of the model (water path, tilt and
+curvature of the surface) through the model's tracker, so that the top-level
+testbench can run the result. The worst cases found are the unit bench's
+``wide_fan_refracted`` scene (a fan of 69.6 degrees in water onto aluminium
+over a curved profile of 16 to 59 rows) and the testbench's ``long_march`` case
+(a fan of 55.8 degrees onto aluminium under 2.3 mm of water).
+
+Measured figures, before (RTL of commit 5c0d772) and after (branch commit
+3dd36d0):
+
+============================== ======== ======== =========================================
+figure                         before   after    run
+============================== ======== ======== =========================================
+march, ``wide_fan_refracted``  36,812   34,262   ``tests/unit/ray/run.sh``
+march, every ray 64 steps      28,586   27,355   ``tests/unit/ray/run.sh``, deep profile
+march, steep profile           31,245   30,045   ``tests/unit/ray/run.sh``
+turnaround, ``long_march``     38,371   35,672   ``signoff run signoff/imaging_engine.toml
+                                                 --only design,bench``
+turnaround, workload           34,452   31,718   the same run, ``FIGURE turnaround_cycles``
+top cells, quick synthesis     39,255   40,585   the flow's synthesis script on the top
+============================== ======== ======== =========================================
+
+The worst march found is 34,262 cycles, about 36,500 of turnaround, 3,500
+below the requirement. The queue takes 1,212 of the 1,330 added cells and the
+overlapped interpolator 118. The unit bench holds ``wide_fan_refracted`` to
+35,700 cycles and the testbench holds ``long_march`` to 40,000 cycles of
+turnaround, and both fail on the RTL before the change (36,812 against 35,700
+in the unit bench, and 38,371 against a limit set to 38,000 for that one run in
+the testbench).
