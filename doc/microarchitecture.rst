@@ -293,7 +293,7 @@ over a curved profile of 16 to 59 rows) and the testbench's ``long_march`` case
 (a fan of 55.8 degrees onto aluminium under 2.3 mm of water).
 
 Measured figures, before (RTL of commit 5c0d772) and after (branch commit
-3dd36d0):
+273c3c4, whose RTL is that of bc235ab):
 
 ============================== ======== ======== =========================================
 figure                         before   after    run
