@@ -22,6 +22,11 @@ CASES = {
     'node_row_refracted': ('node_row', False),
 }
 
+SEARCHED = {
+    'ridge_refracted': (scenes.RIDGE_PROFILE, scenes.ridge_table, scenes.RIDGE_REGS),
+    'shelf_refracted': (scenes.SHELF_PROFILE, scenes.shelf_table, scenes.SHELF_REGS),
+}
+
 
 def random_scene(seed):
     """Profile with jumps, arbitrary table words and registers, and arbitrary normal words for odd seeds."""
@@ -65,6 +70,11 @@ def write_case(folder, name):
         normals = scenes.normals_of(zs)
         table = scenes.wide_fan_table()
         regs = scenes.WIDE_FAN_REGS
+    elif name in SEARCHED:
+        water_only = False
+        zs, make_table, regs = SEARCHED[name]
+        normals = scenes.normals_of(zs)
+        table = make_table()
     else:
         profile_name, water_only = CASES[name]
         zs = scenes.PROFILES[profile_name]

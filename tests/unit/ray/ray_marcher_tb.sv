@@ -6,6 +6,7 @@ module ray_marcher_tb;
 
   localparam int GRIDS = 24;
   localparam int WATCHDOG = 200000;
+  localparam int SETTLE   = 4000;      // cycles watched for late writes after done
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -96,8 +97,12 @@ module ray_marcher_tb;
   end
 
   // WRITE CAPTURE
+  // The sequencer starts reading the grids on done, so a node written in the
+  // cycle of done or later is an error, however short the overrun.
   int errors = 0;
   int grid_writes = 0;
+  int late_writes = 0;
+  logic after_done = 1'b0;
 
   function automatic int field_of(input logic [63:0] mask);
     for (int f = 0; f < 4; f++) begin
@@ -113,6 +118,12 @@ module ray_marcher_tb;
       $display("ERROR: write outside the march's grids: grid %0d node %0d", grid, node);
       errors++;
     end else begin
+      if (after_done || done) begin
+        if (late_writes == 0) begin
+          $display("ERROR: grid %0d node %0d written at or after done", grid, node);
+        end
+        late_writes++;
+      end
       writes[grid * 256 + node]++;
       written[grid * 256 + node] = value;
       grid_writes++;
@@ -157,6 +168,7 @@ module ray_marcher_tb;
   always @(posedge clk) begin
     if (rst_n && done) begin
       done_count++;
+      after_done = 1'b1;
     end
   end
 
@@ -183,7 +195,9 @@ module ray_marcher_tb;
     load(path);
     errors      = 0;
     grid_writes = 0;
+    late_writes = 0;
     done_count  = 0;
+    after_done  = 1'b0;
     @(posedge clk);
     start = 1'b1;
     @(posedge clk);
@@ -193,7 +207,7 @@ module ray_marcher_tb;
       @(posedge clk);
       cycles++;
     end
-    repeat (200) @(posedge clk);
+    repeat (SETTLE) @(posedge clk);
 
     if (done_count != 1) begin
       $display("ERROR: done pulsed %0d times in %0d cycles", done_count, cycles);
@@ -213,6 +227,10 @@ module ray_marcher_tb;
       end
     end
     if (grid_writes != sources * 256) begin
+      errors++;
+    end
+    if (late_writes != 0) begin
+      $display("ERROR: %0d node writes at or after done", late_writes);
       errors++;
     end
     if (max_cycles > 0 && cycles > max_cycles) begin

@@ -68,3 +68,44 @@ def wide_fan_table():
     for a in (8, 9, 10):
         table[320 + a] = direction_word(math.radians(5.0 * (a - 9)))
     return table
+
+
+# SEARCHED SCENES
+# Two scenes from a random search with hill climbing over profiles, fans,
+# plane-wave steering and speeds. On a ridge the marcher once pulsed done
+# with records still queued in a lane, and the shelf scene is the slowest
+# march that search found. Fan limits are in degrees in water, plane-wave
+# steering in degrees in metal, and speeds in m/s.
+def searched_table(fan_low, fan_high, even_tangent, steer_first, steer_last, water, metal):
+    table = {}
+    for i in range(64):
+        if even_tangent:
+            low = math.tan(math.radians(fan_low))
+            high = math.tan(math.radians(fan_high))
+            theta = math.atan(low + (high - low) * i / 63)
+        else:
+            theta = math.radians(fan_low + (fan_high - fan_low) * i / 63)
+        table[256 + i] = direction_word(theta)
+    for a in range(8):
+        steer = math.radians(steer_first + (steer_last - steer_first) * a / 7)
+        table[320 + a] = direction_word(math.asin(math.sin(steer) * water / metal))
+    for a in (8, 9, 10):
+        table[320 + a] = direction_word(math.radians(5.0 * (a - 9)))
+    return table
+
+
+RIDGE_REGS = {'WATER_ROW_TIME': 42109, 'METAL_ROW_TIME': 10785, 'SPEED_RATIO': 15993, 'T0_OFFSET': 244}
+RIDGE_PROFILE = [1024, 1024, 1048, 1138, 1293, 1469, 1645, 1820, 1996, 2172, 2348, 2523, 2699, 2875, 3050, 3226,
+                 3402, 3528, 3515, 3376, 3201, 3025, 2849, 2673, 2498, 2322, 2146, 1971, 1795, 1619, 1443, 1312]
+
+
+def ridge_table():
+    return searched_table(-18.69307111, 14.35540221, False, 0.208073154, 71.91882326, 1556.331658, 6076.666414)
+
+
+SHELF_REGS = {'WATER_ROW_TIME': 46811, 'METAL_ROW_TIME': 12521, 'SPEED_RATIO': 15313, 'T0_OFFSET': 25}
+SHELF_PROFILE = [1993, 1942, 1766, 1620, 1528, 1394, 1260, 1146, 1059, 1026, 1069, 1115, 1069] + [1024] * 19
+
+
+def shelf_table():
+    return searched_table(-67.34395154, 67.17049145, True, 65.36387515, 24.06909295, 1400.0, 5233.889052)
