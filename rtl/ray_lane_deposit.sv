@@ -462,6 +462,8 @@ module ray_lane_deposit #(
                    : node_write ? interp_node : upper_write ? interp_upper : interp_second;
   end
 
-  assign busy = (state != IDLE) || write_req;
+  // A lane between two pairs is idle for a cycle while its queue may still
+  // hold records, so the records claimed keep it busy until the last is taken.
+  assign busy = (state != IDLE) || write_req || (claimed != '0);
 
 endmodule
