@@ -281,8 +281,12 @@ module ray_lane #(
 
   // node values into the result register of the lane served
   logic [1:0] result_write;
+  logic [1:0] finish_write;
+  logic [1:0] tail_write;
 
-  assign result_write = ((finish && !dtv_pass) ? (2'b01 << owner) : 2'b00) | (tail ? (2'b01 << tail_owner) : 2'b00);
+  assign finish_write = (finish && !dtv_pass) ? (2'b01 << owner) : 2'b00;
+  assign tail_write   = tail ? (2'b01 << tail_owner) : 2'b00;
+  assign result_write = finish_write | tail_write;
 
   // LANES
   for (genvar l = 0; l < 2; l++) begin : g_lane

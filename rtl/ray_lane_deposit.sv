@@ -65,7 +65,9 @@ module ray_lane_deposit #(
   // A ray claims its entry when it enters the engine, so its record always
   // finds room. Entry 0 is the head and the others move up as it is taken,
   // which keeps a multiplexer out of the head's paths into the ray records.
-  localparam int RECORD_BITS = 125;
+  localparam int RECORD_BITS = $bits(record_element) + $bits(record_index) + $bits(record_ray) + $bits(record_live)
+                             + $bits(record_first) + $bits(record_x) + $bits(record_t) + $bits(record_tan)
+                             + $bits(record_dtm) + $bits(record_dtv);
   localparam int COUNT_BITS  = $clog2(RECORD_DEPTH + 1);
 
   logic                   next_valid;
