@@ -213,19 +213,33 @@ Control registers stay on the free-running clock.
 Ray-marcher schedule and cycle budget
 -------------------------------------
 
-The turnaround requirement (40,000 cycles from the last RF read of angle 10 to
-the first RF read of angle 0) holds for every profile that the specification
-accepts only if the refracted march stays near its floor. This section gives
-the schedule of the marcher, where its cycles go, and the figures measured on
-the slowest profiles that we found.
+The four lanes share one refraction unit, and each lane keeps a queue of two
+ray records so that the unit goes on serving the other lanes while one lane
+deposits a long pair. The two lanes of a pair share one node interpolator,
+which starts a node every four cycles. The turnaround requirement (40,000
+cycles from the last RF read of angle 10 to the first RF read of angle 0)
+holds only if the refracted march stays near the unit's floor. Its worst case
+is measured by search and is not derived.
 
 Service rate. The refraction unit takes one ray a beat and holds four rays, one
 in each of its stages. A beat is 16 cycles, or 18 while stage A or B holds a
-plane-wave ray. The refracted march has 512 plane-wave and 1,024 element rays,
-so the unit alone needs 512 x 18 + 1,024 x 16 = 25,600 cycles. Sources are dealt
-to the four lanes in order, and with the unit full each lane gets one record
-every four beats, 64 cycles (72 for plane waves), or 4,096 cycles for the 64
-rays of an element source.
+plane-wave ray. The refracted march has 512 plane-wave and 1,024 element rays.
+With one long beat for each plane-wave ray the unit needs
+512 x 18 + 1,024 x 16 = 25,600 cycles. A plane-wave ray lengthens both beats
+in which it sits in stage A and in stage B, so when lanes on angle sources and
+lanes on element sources take turns in the unit, a plane-wave ray can cost two
+long beats and the floor rises by up to 1,024 cycles to 26,624. The design
+review document (finding 24) counts 557 long beats for the 512 plane-wave rays
+of ``wide_fan_refracted``. Sources are dealt to the four lanes in order, and
+with the unit full each lane gets one record every four beats, 64 cycles (72
+for plane waves), or 4,096 cycles for the 64 rays of an element source.
+
+Water march. Each lane marches its own rays through water, one step a cycle
+and at most 64 steps a ray, while its previous ray waits for the unit. With 64
+steps a ray the lane's march is as slow as its share of the unit, and gaps
+open whenever a lane also waits on its deposition. The deep profile, on which
+every ray takes 64 steps, marches in 27,355 cycles, 1,755 above the floor. We
+have not separated this term from the start and end of the march.
 
 Deposition cost. A lane deposits each pair of consecutive rays in one pass over
 the 16 node rows, so its work for a pair is
@@ -239,12 +253,18 @@ the 16 node rows, so its work for a pair is
 
 Every node of a grid is written once, so a source costs its lane at most
 63 x 16 + 16 (the fill after the last ray) + 240 x 8 + 16 x 14 = 3,168 cycles,
-against 4,096 of the unit's service. On average a lane keeps up with a quarter
-to spare. The two lanes of a pair share one node interpolator. It starts the
-next node in the last divide step of the node before, so a node occupies it
-for four cycles and both lanes get one node every eight cycles, their own
-latency, even when both interpolate at once. A dtv pass is never overlapped,
-since the time pass that follows needs its result in its first cycle.
+against 4,096 of the unit's service. Two shared resources add waits to this
+figure:
+
+- The interpolator of a pair overlaps a node's first divide step with the last
+  step of the node before, so both lanes get one node every eight cycles, their
+  own latency. A surface node's dtv pass is never overlapped, because the time
+  pass after it needs its result in its first cycle. It holds the interpolator
+  for nine cycles while the other lane waits, up to 16 x 9 = 144 cycles of the
+  other lane a source.
+- One node write leaves the marcher a cycle for all lanes. When four lanes
+  write at once (no-path columns, one a cycle), each write can wait up to three
+  cycles, up to 768 cycles a source.
 
 Worst burst. The cost is not spread evenly over the rays. When most rays of a
 receive fan lie beyond the critical angle (about 13 degrees in water for
@@ -254,63 +274,98 @@ while the unit offers the lane a record every 64. The elements dealt together
 to the four lanes have the same fan, so all four lanes meet their burst within
 a few rays of each other, and the unit then waits for all of them.
 
-Record queue. Each lane has a queue of two ray records, and a lane may have as
-many rays in the unit or in its queue as the queue has entries. A ray claims
-its entry when it enters the unit, so its record always finds room. With one
-entry (the design before the queue) a lane that ran one pair late lost its
-beat in the unit, and the lanes stayed in step, so that their bursts came
-together. With two, the unit serves the other lanes with a second ray each
-while one lane deposits a long pair, the lanes drift apart in phase, and a
-lane behind takes up to two records in 64 cycles once its burst is over. No
-queue of practical depth hides a whole burst (2,000 cycles would need about 32
-entries), so the gain is not derived but measured. A third entry measured
-about 600 cycles better on the searched worst profile (before the interpolator
-change) for another 125 register bits a lane, and was left out.
+Record queue. A lane may have as many rays in the unit or in its queue as the
+queue has entries, and a ray claims its entry when it enters the unit, so its
+record always finds room. With one entry (the design before the queue) a lane
+that ran one pair late lost its beat in the unit, and the lanes stayed in
+step, so that their bursts came together. With two, the unit serves the other
+lanes with a second ray each while one lane deposits a long pair, the lanes
+drift apart in phase, and a lane behind takes up to two records in 64 cycles
+once its burst is over. No queue of practical depth hides a whole burst (2,000
+cycles would need about 32 entries). A third entry measured about 600 cycles
+better on the searched worst profile (before the interpolator change) for
+another 125 register bits a lane, and was left out.
+
+A lane counts as busy while it has records claimed in the unit or in its queue,
+as well as while it deposits or has a write pending. The marcher signals done
+only when every lane is idle and the unit is empty, so the last node write
+comes before done and the angle 0 sweep reads complete grids.
 
 Bound. With the four lanes in step, the loss in a round of four sources is at
 most the cost of the longest pair less 64, since every other pair fits in its
-beat: 3,168 - 62 x 16 - 64 = 2,112 cycles. Six rounds give
-25,600 + 6 x 2,112 = 38,272 cycles of march, which with the measured 2,251
-cycles of tracker and drains is about 40,500 of turnaround. This bound leaves
-out the write port, which one write a cycle serves for all lanes, and the water
-march, so it does not prove the requirement. The RTL before the queue came
-within 100 cycles of the bound. The margin with the queue rests on the search
-below.
+beat: 3,168 - 62 x 16 - 64 = 2,112 cycles. Six rounds on the floor give
+25,600 + 6 x 2,112 = 38,272 cycles of march. Adding the terms above that can be
+stated (1,024 of long beats, and 144 and 768 a source in every round) gives
+44,768, and the water march adds to that. The stated terms therefore exceed
+the requirement, and they are upper limits that do not occur together, so
+they neither prove the requirement nor show a failing profile. The margin
+rests on the search below, and the true maximum is unknown.
 
-Search. We searched for the slowest march with the ray marcher's RTL in the
-unit bench's harness under Verilator, outside the repository's runs, with
-about 10,000 marches. A random search covered receive fans of 5 to 70 degrees
-in water (spaced evenly in angle or in tangent), plane waves steered to 0 to 85
-degrees in metal, water at 1,400 to 1,560 m/s, metals at 4,700 to 6,320 m/s,
-and plane, curved, wavy and random profiles between 16 and 63 rows, with the
-tracker's normals. The worst cases were then improved by hill climbing on the
-fan, the steering, the speeds, the offset and tilt of the profile and on runs
-of single lines. A second search took scenes of the model (water path, tilt and
-curvature of the surface) through the model's tracker, so that the top-level
-testbench can run the result. The worst cases found are the unit bench's
-``wide_fan_refracted`` scene (a fan of 69.6 degrees in water onto aluminium
-over a curved profile of 16 to 59 rows) and the testbench's ``long_march`` case
-(a fan of 55.8 degrees onto aluminium under 2.3 mm of water).
+Turnaround basis. The turnaround is the refracted march plus 2,252 cycles for
+the tracker and the drains on either side of it. A probe that printed the
+marcher's cycles from start to done in the testbench's ``workload`` and
+``long_march`` runs gave exactly 2,252 less than ``turnaround_cycles`` in all
+three frames (29,466 against 31,718, 29,273 against 31,525, and 33,420 against
+35,672). The probe is not part of the repository. A march of 37,748 cycles
+would thus reach 40,000.
 
-Measured figures, before (RTL of commit 5c0d772) and after (branch commit
-273c3c4, whose RTL is that of bc235ab):
+Search. Two searches looked for the slowest march, both running the ray
+marcher's RTL in the unit bench under Verilator outside the repository's runs:
 
-============================== ======== ======== =========================================
+- About 10,000 marches of random search with hill climbing covered receive
+  fans of 5 to 70 degrees in water (spaced evenly in angle or in tangent),
+  plane waves steered to 0 to 85 degrees in metal, water at 1,400 to
+  1,560 m/s, metals at 4,700 to 6,320 m/s, and plane, curved, wavy and random
+  profiles between 16 and 63 rows, with the tracker's normals. It gave the
+  unit bench's ``wide_fan_refracted`` scene (a fan of 69.6 degrees onto
+  aluminium over a curved profile of 16 to 59 rows) and, through the model's
+  tracker, the testbench's ``long_march`` case (a fan of 55.8 degrees onto
+  aluminium under 2.3 mm of water).
+- About 11,600 marches of random search and hill climbing over flat, tilted,
+  curved, ridge, valley, step, saw and random-walk profiles, fans to 80
+  degrees and plane waves to 85 degrees gave the unit bench's
+  ``shelf_refracted`` scene and its ``ridge_refracted`` scene. The shelf
+  profile lies at 16 rows on most lines and falls to 31 rows at one edge,
+  under a fan of -67.3 to +67.2 degrees spaced evenly in tangent, plane waves
+  steered from 65.4 down to 24.1 degrees, water at 1,400 m/s and metal at
+  5,234 m/s. On the ridge the RTL before the busy fix signalled done with 159
+  node writes still to come.
+
+Neither search script is in the repository.
+
+Measured figures. The "before" column is the RTL before the queue (commit
+5917b9c), the "after" column the RTL with the queue, the overlapped
+interpolator and the busy fix (commit 4eace17). Unit bench figures come from
+``tests/unit/ray/run.sh`` (with ``RAY_RTL`` set to an export of the older RTL
+for the first column), testbench figures from ``signoff run
+signoff/imaging_engine.toml --only design,bench``.
+
+============================== ======== ======== ====================================
 figure                         before   after    run
-============================== ======== ======== =========================================
-march, ``wide_fan_refracted``  36,812   34,262   ``tests/unit/ray/run.sh``
-march, every ray 64 steps      28,586   27,355   ``tests/unit/ray/run.sh``, deep profile
-march, steep profile           31,245   30,045   ``tests/unit/ray/run.sh``
-turnaround, ``long_march``     38,371   35,672   ``signoff run signoff/imaging_engine.toml
-                                                 --only design,bench``
-turnaround, workload           34,452   31,718   the same run, ``FIGURE turnaround_cycles``
-top cells, quick synthesis     39,255   40,585   the flow's synthesis script on the top
-============================== ======== ======== =========================================
+============================== ======== ======== ====================================
+march, ``shelf_refracted``     37,365   35,011   unit bench, limit 35,700
+march, ``wide_fan_refracted``  36,812   34,262   unit bench, limit 35,700
+march, ``ridge_refracted``     29,243   26,935   unit bench, no write after done
+march, every ray 64 steps      28,586   27,355   unit bench, deep profile
+march, steep profile           31,245   30,045   unit bench
+turnaround, ``long_march``     38,371   35,672   testbench, limit 40,000
+turnaround, workload           34,452   31,718   testbench, ``FIGURE turnaround_cycles``
+============================== ======== ======== ====================================
 
-The worst march found is 34,262 cycles, about 36,500 of turnaround, 3,500
-below the requirement. The queue takes 1,212 of the 1,330 added cells and the
-overlapped interpolator 118. The unit bench holds ``wide_fan_refracted`` to
-35,700 cycles and the testbench holds ``long_march`` to 40,000 cycles of
-turnaround, and both fail on the RTL before the change (36,812 against 35,700
-in the unit bench, and 38,371 against a limit set to 38,000 for that one run in
-the testbench).
+The worst march found is 35,011 cycles (``shelf_refracted``), about 37,263 of
+turnaround and 2,737 below the requirement. The ``long_march`` and workload
+figures of the "before" column were run at commit 5c0d772, whose RTL is that
+of 5917b9c. The unit bench holds ``shelf_refracted`` and
+``wide_fan_refracted`` to 35,700 cycles and fails on the RTL before the queue,
+and it fails any node write in the cycle of done or later (159 such writes on
+``ridge_refracted`` with the RTL of commit 60ebe7c, before the busy fix).
+
+Cost. A quick synthesis of the top with the flow's synthesis script gave
+39,255 cells before the queue (commit 5c0d772) and 40,585 with the queue and
+the overlapped interpolator (RTL of commit 34e573a). The queue takes 1,212 of
+the 1,330 added cells and the overlapped interpolator 118. The busy fix adds
+one comparison a lane and was not synthesized separately. The refraction
+unit's record registers now fan out to eight queue entries of 125 bits, and
+the overlap launches the path from a lane's row test through ``pick`` into
+``divisor`` in one more state. Neither path was timed in that quick
+synthesis.

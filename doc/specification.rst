@@ -74,7 +74,7 @@ item                            budget    basis
 acquisition                     3,072     1,024 samples at 40 MHz
 interface sweep                 4,096     2,048 pixels, 2 cycles each
 metal sweep (``angle_cycles``)  16,800    16,384 for 8,192 pixels, 100 fill/drain
-turnaround                      40,000    tracker 2,214, march 25,600 to 34,262, drain 500
+turnaround                      40,000    march 25,600 to 35,011, tracker and drains 2,252
 =============================== ========= =======================================
 
 ``angle_cycles`` counts from the first RF read of a metal sweep to its last
@@ -440,18 +440,24 @@ rows by their per-row increments (X by ``4 * tan`` and T by ``16 * dtm``, both
 exact, since ``dz`` advances by 1,024). One refraction unit serves every lane:
 it refines the crossing, refracts, and returns each ray's point at its first
 node row with its increments, taking one ray every 16 cycles (18 for a
-plane-wave ray, which also needs its start time) on one time-shared
-multiplier. The refraction unit so sets a floor of 25,600 cycles for the
-refracted march (512 plane-wave rays at 18 cycles and 1,024 element rays at
-16), whatever the number of water steps. A lane holds up to two rays in the
-refraction unit or in its queue of records, so the unit goes on serving the
-other lanes while one lane deposits a pair that brackets many nodes. The two
-lanes of a pair share one node interpolator, which can start a node every four
-cycles. The march measures 27,355 cycles at four lanes when every ray needs 64
-water steps, 30,045 on a steep profile and 34,262 on the slowest profile found
-by search, where most rays of a wide receive fan lie beyond the critical
-angle. The turnaround is the march, the tracker and the drains, about 2,250
-cycles more. Writes from several lanes to one memory are arbitrated, and the
+plane-wave ray, which also needs its start time) on one time-shared multiplier.
+The refraction unit so sets a floor of 25,600 cycles for the refracted march
+(512 plane-wave rays at 18 cycles and 1,024 element rays at 16), whatever the
+number of water steps. A plane-wave ray lengthens each of the two beats in
+which it sits in the unit's first two stages, so the floor can rise by up to
+1,024 cycles when lanes on angle and element sources take turns. A lane holds
+up to two rays in the refraction unit or in its queue of records, so the unit
+goes on serving the other lanes while one lane deposits a pair that brackets
+many nodes. The two lanes of a pair share one node interpolator, which can
+start a node every four cycles. The march measures 27,355 cycles at four lanes
+when every ray needs 64 water steps, 30,045 on a steep profile and 35,011 on
+the slowest profile found by search, where most rays of a wide receive fan lie
+beyond the critical angle. That figure is the worst found by search over
+profiles, fans, steering and speeds, not a derived bound, and the true maximum
+is not known. The turnaround is the march and 2,252 cycles for the tracker and
+the drains (measured alike in three frames), so a march of up to 37,748
+cycles meets it. The marcher signals done only after the last node write of
+every lane. Writes from several lanes to one memory are arbitrated, and the
 order of service of the refraction unit and of the writes never changes a
 result, since every node is written once by one source.
 
