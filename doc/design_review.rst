@@ -226,11 +226,17 @@ in it and who ran its cases on copies of the unit bench and the model.
        cycles, about 40,004 of turnaround with the measured 2,251 of tracker and
        drains; with the workload's fan the worst found was about 38,700.
      - high
-     - Open. Suggested: a record queue of about four rays a lane and several
-       rays in flight in the refraction unit, or one node interpolator a lane.
-       The budget is restated in the specification.
-     - The ray unit bench's limit of 30,000 cycles holds only for the deep
-       profile; the searched worst case is not yet a test.
+     - Fixed. A record queue of two entries a lane (ce8653f) and a node
+       interpolator that overlaps each node's first divide step with the last
+       step of the node before (a7d2b4d) bring the slowest march found
+       from 37,365 to 35,011 cycles, and the workload's turnaround from 34,452
+       to 31,718. The worst case is measured by search, not derived. The
+       specification (Ray marcher, Lanes) and the microarchitecture document
+       (Ray-marcher schedule and cycle budget) say so.
+     - The ray unit bench's ``shelf_refracted`` and
+       ``wide_fan_refracted`` scenes, each held to 35,700 cycles (35,011 and
+       34,262, against 37,365 and 36,812 on the RTL before the queue), and
+       ``+test=long_march`` held to 40,000 cycles of turnaround (35,672).
    * - 21
      - The marcher pulses ``done`` while a lane is still depositing. A
        lane's busy flag leaves out the records in its queue, so a lane that
@@ -252,13 +258,16 @@ in it and who ran its cases on copies of the unit bench and the model.
        on ``march_done``, so the late writes race its grid reads, and the
        march and turnaround figures taken at ``done`` read short.
      - high
-     - Open. Suggested: the lane stays busy while it has claimed records
-       (``busy = (state != IDLE) || write_req || (claimed != 0)``). On a copy
-       of the branch's RTL with that change both scenes pass with no write
-       after ``done`` (26,935 and 29,296 cycles), and ``wide_fan_refracted``
-       is unchanged at 34,262. The unit bench should fail on any grid write
-       after ``done``, since its wait of 200 cycles hides shorter overruns.
-     - None yet
+     - Fixed in 44f4904. A lane is busy while it has records claimed in
+       the refraction unit or its queue, besides its state and a pending
+       write. The other sources of pending work (the lane's water march and
+       the refraction unit) were already in the done condition.
+     - The ray unit bench fails on any node write in the cycle of
+       ``done`` or later, watched for 4,000 cycles. Its ``ridge_refracted``
+       scene (the profile above) fails on the RTL before the fix with 159
+       such writes and passes after it at 26,935 cycles. The second scene of
+       this row (main's RTL, 84 late writes) passes at 29,296 cycles but is
+       not in the bench.
    * - 22
      - The worst case of the new schedule is not derived, and a search
        exceeds the figure that the specification gives. The profile ``zs`` =
@@ -278,23 +287,32 @@ in it and who ran its cases on copies of the unit bench and the model.
        which is never overlapped and so holds the shared interpolator for nine
        cycles while the other lane waits.
      - medium
-     - Open. Suggested: a bound that includes these terms and shows
-       40,000 for every accepted profile, or a schedule with that margin by
-       construction (for example a deposition rate that keeps the longest
-       pair within the queue's slack). Until then the specification should
-       give 34,262 as a measured figure, not as the upper end of the march.
-       The scene above belongs in the unit bench under the 35,700 limit, and
-       the search that made the committed scenes should be committed with them.
-     - None yet
+     - The specification and the microarchitecture document give 35,011
+       cycles as the worst march found, measured by search and not derived,
+       and the microarchitecture document states the missing terms as far as
+       they can be bounded: long beats (up to 1,024), the surface node's
+       unoverlapped dtv pass (up to 144 a source), the shared write port (up
+       to 768 a source) and the water march (1,755 above the floor on the
+       deep profile, not separated). With them the stated terms reach 44,768,
+       so no bound is derived (b05b3bc). The search scripts are not
+       committed.
+     - The ray unit bench's ``shelf_refracted`` scene (this row's
+       profile, 35,011 cycles) under the 35,700 limit. With a limit of
+       35,000 the same run fails.
    * - 23
      - The turnaround basis disagrees with itself. The Frame budget table
        gives tracker 2,214 and drain 500 (2,714), the Ray marcher section
        says about 2,250 more than the march, and the microarchitecture
        document uses a measured 2,251.
      - low
-     - Open. Suggested: one figure for tracker and drains, with the run
-       that measured it, used in all three places.
-     - None yet
+     - One basis, 2,252 cycles of tracker and drains, in the Frame budget
+       table, the Lanes paragraph and the microarchitecture document
+       (b05b3bc). It is ``turnaround_cycles`` less the marcher's cycles
+       from start to done, alike in three frames of ``+test=workload`` and
+       ``+test=long_march``.
+     - None. The march cycles came from a probe bound into the
+       testbench outside the repository, so no committed run repeats the
+       measurement.
    * - 24
      - The floor of 25,600 cycles counts one long beat for each plane-wave
        ray. A plane-wave ray lengthens every beat in which it sits in stage A
@@ -303,9 +321,11 @@ in it and who ran its cases on copies of the unit bench and the model.
        long beats, up to 1,024 cycles more. ``wide_fan_refracted`` has 557
        long beats for 512 plane-wave rays (counted on a copy of the unit bench).
      - low
-     - Open. Suggested: state the floor with this term, or keep element rays
-       out of the unit until the angle sources have left stage B.
-     - None yet
+     - The floor is stated with the long-beat term, up to 1,024 cycles
+       more when plane-wave and element rays take turns in the unit
+       (b05b3bc).
+     - None. No test counts long beats, and the 557 of
+       ``wide_fan_refracted`` are this row's count, not repeated.
    * - 25
      - Cost and timing of the change. The record queue adds 1,212 cells
        (two 125-bit entries a lane), and the refraction unit's record
@@ -315,9 +335,11 @@ in it and who ran its cases on copies of the unit bench and the model.
        into ``divisor`` in one more state. Synthesis was not run in this
        review, so neither was timed.
      - low
-     - Open. Suggested: check both paths in the next synthesis at the slow
-       corner, and buffer the record registers' fanout if it needs it.
-     - None yet
+     - No change. The cell cost (1,330 cells for the queue and the
+       overlap, 1,212 of them in the queue) is in the microarchitecture
+       document. The busy fix adds one comparison a lane.
+     - Not timed in this change. The two paths are left to the
+       top's slow-corner timing in the layout runs.
    * - 26
      - Style. In ``ray_lane.sv`` ``result_write`` is a two-term statement of
        about 130 characters. ``RECORD_BITS`` is the literal 125 rather than
@@ -325,9 +347,11 @@ in it and who ran its cases on copies of the unit bench and the model.
        silently. The new microarchitecture section opens with an outline of
        itself.
      - low
-     - Open. Suggested: split ``result_write`` into its two terms, derive
-       ``RECORD_BITS`` from the fields, and open the section with the design.
-     - None yet
+     - Fixed in 0de6982 (``result_write`` from two terms of one
+       statement each, ``RECORD_BITS`` summed from the record fields) and
+       b05b3bc (the section opens with the design).
+     - Read, not tested. Style is not checked in CI, and the ray unit
+       bench passes with the derived width.
 
 
 Found during verification
