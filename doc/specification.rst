@@ -113,10 +113,12 @@ abandoned and nothing of it is streamed.
 
 A deserializer that never drops ``sample_valid`` would leave every capture
 waiting for a low sample, so no shot would be requested and the record timeout
-would never start. The sequencer therefore also ends the shot when the four
-captures are not all ready 4,096 core cycles (34.1 us) after the arming. That
-is 1,365 sample periods, longer than a whole record of 1,024 samples, so a
-capture armed while the deserializer still sends a record is never cut short.
+would never start. The sequencer therefore also ends the shot when it has not
+requested it 4,096 core cycles (34.1 us) after the arming, because the four
+captures are not all ready or ``shot_ack`` has not fallen since the last
+shot. That is 1,365 sample periods, longer than a whole record of 1,024
+samples, so a capture armed while the deserializer still sends a record is
+never cut short.
 The captures are cancelled, the frame is abandoned and ``STATUS.arm_timeout``
 is set. No shot was requested, so no record can follow, and the next frame
 starts at once when ``CTRL.run`` is set. It rebuilds the water-only grids if
