@@ -362,6 +362,7 @@ imaging_engine  22 of 30       18 of 20       RTL of 521b675, bench before this 
 imaging_engine  23 of 30       18 of 20       bench of 5cb22ce
 imaging_engine  24 of 30       18 of 20       commit 9e217da (RTL with the new surface rule)
 imaging_engine  25 of 30       18 of 20       commit 54d9e6b
+imaging_engine  24 of 30       18 of 20       commit 046d7f5 (ray marcher with the record queue)
 beam_partition  22 of 30       9 of 20        RTL of 521b675, bench before this change
 beam_partition  22 of 30       9 of 20        bench of 5cb22ce
 beam_partition  25 of 30       16 of 20       with the partition bench of 5b26dd4
@@ -373,7 +374,13 @@ The top still misses its bar of 26 of 30, by one. Its last two rows come from
 checkouts of those commits, in 10.2 and 8.7 minutes. With the new surface rule the
 draw changed in a few mutants of the deposition, all caught, and the survivors
 stayed the same. Top 3 is now proved equivalent by the sign-off command, and the
-``level_pair`` case of the stuck_valid run catches top 12. The earlier top
+``level_pair`` case of the stuck_valid run catches top 12. On commit 046d7f5,
+with the ray marcher's record queue and the long_march run, the draw changed
+only in one clock gate's test enable, proved equivalent. Top 3 survived all
+ten runs there instead of being proved equivalent, so that check gives 24 of
+30; its reason below is unchanged. Coverage on that commit
+(``--only coverage,mutants -j 6``) is 99.15% of lines (1,979 of 1,996) and
+98.3% of branches (928 of 944), and the mutant check took 11.5 minutes. The earlier top
 checks took 6.7 and 5.8 minutes at six jobs, and the partition's 3.6 minutes
 with its own bench.
 
@@ -414,6 +421,12 @@ top 1       ``spine_acq_done`` of partition 0 inverted       The four captures s
                                                              partition 0 is never needed. Different
                                                              samples and a weight for every element
                                                              (``level_pair``) do not change that.
+top 3       ``odd3`` stuck low in a lane of partition 2      The pair sum is still right in every cycle
+                                                             that ``psum_valid`` marks; only
+                                                             ``psum_data`` between pixels changes, and
+                                                             the compound unit adds it only with
+                                                             ``psum_valid``. The sign-off command
+                                                             proved it equivalent on 54d9e6b.
 top 4       element rays take the refraction unit's long     Results are unchanged and only the march
             beat                                             slows, by at most two cycles an element
                                                              ray. The documents give measured march
@@ -582,6 +595,13 @@ Gaps
   acknowledge.
 - A ``CTRL.run`` clear before a frame's first request is not run, since the
   documents do not say whether the water-only rebuild belongs to the frame.
+- The 40 s limit on the bench is not shown by a measurement on the current
+  RTL. The nine runs took 35.9 s on 54d9e6b. With the long_march run the ten
+  runs took 49.1 to 60.9 s of simulation on 046d7f5 and 020451e, while the
+  machine was slower: in the same hour the steep run took 6.1 s built from
+  either commit's RTL, against 2.4 s at the first measurement. The ten runs
+  simulate 29.7 ms together against 28.2 ms for the nine, which at the first
+  measurement's speed would be about 38 s, an estimate only.
 - Only one seed is run for each test. The test-mode latency check was also
   run with seeds 2 to 5 outside the sign-off command and gave 8 and 6 edges
   each time.
