@@ -58,10 +58,16 @@ PORT_HOLD_MARGIN_imaging_engine := 0.15
 # Sign-off read hold into the partitions' inputs 0.04 ns tighter than the
 # flow did, so those inputs take more margin.
 PARTITION_HOLD_MARGIN_imaging_engine := 0.05
+# Registers clocked before their launch on paths within SKEW_SLACK of
+# failing take a clock buffer of about SKEW_STEP, while their own outputs
+# keep SKEW_ROOM more setup.
+SKEW_SLACK_imaging_engine := 0.15
+SKEW_STEP_imaging_engine := 0.10
+SKEW_ROOM_imaging_engine := 0.30
 build/imaging_engine/stamps/top_eco: FORCE build/imaging_engine/5_4_eco.odb $(imaging_engine_views)
-	@flow/stamp.sh $@ "$(imaging_engine_routed_settings) $(PORT_HOLD_MARGIN_imaging_engine) $(PARTITION_HOLD_MARGIN_imaging_engine)" build/imaging_engine/5_4_eco.odb $(imaging_engine_views) $(OPEN) flow/top_eco.tcl
+	@flow/stamp.sh $@ "$(imaging_engine_routed_settings) $(PORT_HOLD_MARGIN_imaging_engine) $(PARTITION_HOLD_MARGIN_imaging_engine) $(SKEW_SLACK_imaging_engine) $(SKEW_STEP_imaging_engine) $(SKEW_ROOM_imaging_engine)" build/imaging_engine/5_4_eco.odb $(imaging_engine_views) $(OPEN) flow/top_eco.tcl
 build/imaging_engine/5_5_top_eco.odb: build/imaging_engine/stamps/top_eco
-	$(imaging_engine_routed_env) PORT_HOLD_MARGIN=$(PORT_HOLD_MARGIN_imaging_engine) PARTITION_HOLD_MARGIN=$(PARTITION_HOLD_MARGIN_imaging_engine) STAGE_INPUT=build/imaging_engine/5_4_eco.odb STAGE_OUTPUT=build/imaging_engine/5_5_top_eco $(PNR) -log build/imaging_engine/5_5_top_eco.log flow/top_eco.tcl
+	$(imaging_engine_routed_env) PORT_HOLD_MARGIN=$(PORT_HOLD_MARGIN_imaging_engine) PARTITION_HOLD_MARGIN=$(PARTITION_HOLD_MARGIN_imaging_engine) SKEW_SLACK=$(SKEW_SLACK_imaging_engine) SKEW_STEP=$(SKEW_STEP_imaging_engine) SKEW_ROOM=$(SKEW_ROOM_imaging_engine) ROUTED_SPEF=build/imaging_engine/5_4_eco.routed.spef STAGE_INPUT=build/imaging_engine/5_4_eco.odb STAGE_OUTPUT=build/imaging_engine/5_5_top_eco $(PNR) -log build/imaging_engine/5_5_top_eco.log flow/top_eco.tcl
 
 # The merged layout holds the partitions' own.
 build/imaging_engine/6_final.gds: build/beam_partition/6_final.gds
