@@ -503,58 +503,59 @@ location after global placement, as each level's own section describes.
 Planned size
 ------------
 
-.. figures from python3 flow/cell_counts.py on the final layouts of commit 9a6989d
+.. figures from python3 flow/cell_counts.py (make runs) on the final layouts of commit 0102421
 
 The requirements estimate about 68,000 placed instances for the whole block,
 about 13,000 cells for each partition and 16,000 for the top's own logic.
-The design as built is about 70% larger at the least number of ray-marcher
-lanes that the requirements accept (``RAY_LANES`` = 4), so we plan from now
-on with the sizes counted on the final layouts. Counts are standard cells,
-without fill, decap cells and macros. The routed counts include the clock
-trees, repair, hold and antenna cells.
+The design as built is about 80% larger at the least number of ray-marcher
+lanes that the requirements accept (``RAY_LANES`` = 4), so we plan with the
+sizes counted on the final layouts of commit 0102421. Counts are standard
+cells, without fill, decap cells and macros. The routed counts include the
+clock trees, repair, hold and antenna cells.
 
 =================== ============ ============ ====== ======================
 level               synthesized  routed       copies routed, all copies
 =================== ============ ============ ====== ======================
 ``beam_partition``  10,042       14,698       4      58,792
-``imaging_engine``  37,850       56,538       1      56,538
-block               78,018                           115,330 and 18 SRAMs
+``imaging_engine``  40,364       64,390       1      64,390
+block               80,532                           123,182 and 18 SRAMs
 =================== ============ ============ ====== ======================
 
 The partition is near its estimate. The gap lies in the top's own logic, for
 two reasons:
 
-- The ray marcher takes 21,849 of the top's 37,850 synthesized cells. It
+- The ray marcher takes 24,545 of the top's 40,364 synthesized cells. It
   computes at the specification's widths (positions of 26 bits, times of 30
-  bits, 28-bit divisions) in four lanes with one shared refraction unit. The
-  tracker follows with 5,806, compounding with 3,516 and the register port
-  with 2,125. A cell counts with the unit whose registers or memories its
-  outputs reach through logic alone, and 379 that reach more than one unit
-  are counted apart.
-- From synthesis to the routed database the top grows by 18,688 cells (49%)
+  bits, 28-bit divisions) in four lanes with one shared refraction unit and a
+  record queue of two entries a lane. The tracker follows with 5,632,
+  compounding with 3,507 and the register port with 2,143. A cell counts
+  with the unit whose registers or memories its outputs reach through logic
+  alone, and 376 that reach more than one unit are counted apart.
+- From synthesis to the routed database the top grows by 24,026 cells (60%)
   and the partition by 4,656 (46%), mostly in hold and repair buffers:
 
 =================================== ================== ==================
 cells added after synthesis         ``beam_partition`` ``imaging_engine``
 =================================== ================== ==================
-hold buffers and delay cells        456                7,083
-repair buffers                      3,695              5,999
-clock tree                          414                2,465
-scan enable tree and scan outputs   2                  2,049
-logic remapped by repair            127                1,290
+hold buffers and delay cells        456                10,203
+repair buffers                      3,695              6,863
+clock tree                          414                2,849
+logic remapped by repair            127                2,735
+scan enable tree and scan outputs   2                  2,277
 antenna diodes                      109                778
-repeaters on long routed nets       0                  474
+repeaters on long routed nets       0                  453
 lockup latches and their ties       4                  4
 =================================== ================== ==================
 
 Repair also removes or replaces synthesized cells, so the rows add up to
-more than the growth: 9,891 of the partition's synthesized cells and 36,396
+more than the growth: 9,891 of the partition's synthesized cells and 38,228
 of the top's remain in the routed databases. The added cells are known by
-the names that the flow's steps give them. Each further lane would add about
-5,500 synthesized cells to the top (run record "Ray-marcher lanes and the
-cell count"), so ``RAY_LANES`` stays at 4. Nothing was padded or cut to move
-the count. The run record "Cell counts" holds the counts by kind and by
-unit, and ``make runs`` writes it again from the last build.
+the names that the flow's steps give them. The run record "Ray-marcher lanes
+and the cell count" measured about 5,500 synthesized cells for each further
+lane, before the record queue was added, so ``RAY_LANES`` stays at 4.
+Nothing was padded or cut to move the count. The run record "Cell counts"
+holds the counts by kind and by unit, and ``make runs`` writes it again from
+the last build.
 
 Checks
 ------
