@@ -184,6 +184,10 @@ plusargs                                    case             what it checks beyo
                                                              ``STATUS`` reads zero, and the frame is configured,
                                                              fired and streamed bit for bit.
 ``+test=node_row``                          node_row, 1      A level surface exactly on node row 2, bit for bit.
+``+test=long_march``                        long_march, 1    The slowest ray march that a search over scenes
+                                                             found (most receive rays beyond the critical
+                                                             angle), bit for bit. Fails when
+                                                             ``turnaround_cycles`` exceeds 40,000.
 =========================================== ================ =======================================================
 
 Outcomes of the reset sweep
@@ -248,6 +252,8 @@ an aborted shot's leftover samples                     ``late_delays``, ``resets
                                                        resets in mid-record)
 a configuration write during a frame                   ``config_change``; ``workload`` (weight)
 20, ``sample_valid`` never low after an arming         ``stuck_valid``
+17 and 22, the ray march longer than its budget        ``long_march``, held to 40,000 cycles of
+                                                       turnaround
 ====================================================== ===========================================
 
 Findings 4 and 10 to 12 concern area, floorplan and timing, not function.
@@ -277,48 +283,52 @@ Where the documents leave a choice, the bench takes these rules:
 Results
 -------
 
-The nine runs were run under the sign-off command
+The ten runs were run under the sign-off command
 (``signoff run signoff/imaging_engine.toml --only design,bench``) on commit
-54d9e6b. All nine print ``BENCH PASS``, in 35.9 s of simulation together
-against the 40 s allowed. The reset run ends at 5.09 ms of simulated time,
-under the bench's own limit of 6 ms.
+046d7f5, the RTL with the ray marcher's record queue. All ten print ``BENCH
+PASS``, in 60.8 s of simulation together against the 40 s allowed (see Gaps).
+The reset run ends at 5.01 ms of simulated time, under the bench's own limit
+of 6 ms.
 
 ============================================ ========= ============================================
 run                                          time      result
 ============================================ ========= ============================================
-``test=workload``                            4.5 s     pass, 4,096 words; ``angle_cycles`` 16,399,
-                                                       ``turnaround_cycles`` 34,452 (frames 0 and 1:
-                                                       34,452 and 34,030)
-``test=steep``                               2.4 s     pass, 2,048 words
-``test=empty_iface``                         3.0 s     pass, 2,048 words, three timeouts; the late
-                                                       acknowledge held off the next request for
-                                                       6,174 cycles
-``test=saturation``                          5.0 s     pass, 2,713 words (665 before the reset)
-``test=late_delays``                         3.1 s     pass, 2,048 words, sample fault at sample 582
-``test=config_change``                       5.9 s     pass, 4,096 words
-``test=node_row``                            3.1 s     pass, 2,048 words
-``test=resets,verilator+rand+reset+2``       6.2 s     pass, 2,048 words, 1,237 register accesses,
-                                                       core reset at sample 86 of a record; a read
-                                                       acknowledged 8 ``clk_reg`` edges after the
-                                                       release, 6 in test mode
-``test=stuck_valid``                         2.9 s     pass, 2,048 words; ``STATUS.arm_timeout``
-                                                       read 26,756 cycles after the run started
-                                                       (the first frame rebuilds first), then 4,119,
-                                                       8,264 after the record of angle 8 and 4,090
+``test=workload``                            5.8 s     pass, 4,096 words; ``angle_cycles`` 16,399,
+                                                       ``turnaround_cycles`` 31,718 (frames 0 and 1:
+                                                       31,718 and 31,525)
+``test=steep``                               4.4 s     pass, 2,048 words, turnaround 30,589
+``test=empty_iface``                         6.1 s     pass, 2,048 words
+``test=saturation``                          8.5 s     pass, 2,709 words
+``test=late_delays``                         5.3 s     pass, 2,048 words
+``test=config_change``                       7.7 s     pass, 4,096 words
+``test=node_row``                            4.4 s     pass, 2,048 words
+``test=long_march``                          4.6 s     pass, 2,048 words, turnaround 35,672 against
+                                                       40,000
+``test=resets,verilator+rand+reset+2``       8.8 s     pass, 2,048 words, 1,237 register accesses;
+                                                       arming sweep 9 sample faults and 7 timeouts
+``test=stuck_valid``                         5.3 s     pass, 2,048 words; ``STATUS.arm_timeout``
+                                                       read 4,090 cycles after the reference in the
+                                                       next frame
 ============================================ ========= ============================================
 
 The turnaround grew from 24,711 to 35,758 cycles with the ray marcher's
-shared refraction engine, and is now 34,452 cycles, which leaves 5,548 of the
-40,000. The workload run was repeated with ``test_mode`` high outside the
-sign-off command and stopped at the watchdog before the first shot, which is
-why the interface document leaves frames in test mode undefined. Earlier, the
-stream comparison failed on rows 32 to 47 of every line (128 of 2,048 words a
-frame) while the RTL still wrote the surface nodes of the previous rule.
+shared refraction engine and was 34,452 cycles on 54d9e6b. With the record
+queue and the overlapped node interpolator it is 31,718 on the workload,
+which leaves 8,282 of the 40,000, and 35,672 on the long_march case, the
+slowest march that a search over scenes found. The workload run was repeated
+with ``test_mode`` high outside the sign-off command and stopped at the
+watchdog before the first shot, which is why the interface document leaves
+frames in test mode undefined. Earlier, the stream comparison failed on rows
+32 to 47 of every line (128 of 2,048 words a frame) while the RTL still
+wrote the surface nodes of the previous rule.
 
-The sign-off command's coverage check over the nine runs
-(``--only design,bench,coverage`` on the same commit) gives 99.15% of lines
-(1,983 of 2,000) and 98.3% of branches (923 of 939), against 90%, up from
-98.9% and 97.9%. The mutant check is described below.
+The sign-off command's coverage check over the nine runs of commit 54d9e6b
+(``--only design,bench,coverage``) gives 99.15% of lines (1,983 of 2,000)
+and 98.3% of branches (923 of 939), against 90%, up from 98.9% and 97.9%.
+Coverage over the ten runs of 046d7f5 is given with the mutant check below.
+The details of the empty_iface, saturation, late_delays and stuck_valid runs
+in the paragraphs below were read on 54d9e6b. The run logs of 046d7f5 were
+read only for the lines in the table.
 
 In the reset sweep the core reset found 25 writes acknowledged first and 19
 carried out after release; the register-port reset 25, 14 carried out and 5
@@ -403,9 +413,9 @@ the arming of the slow shot, also missed it, since the sample reset of that
 step cleared the capture.
 
 The survivors that are left, with the reason for each. The reasons come from
-reading the RTL against the documents. Every top survivor passed all nine runs
-in the mutant check itself; beyond that the top's reasons were not checked by
-simulation, except for top 97 as noted below. Each partition survivor was also made by hand in a copy of the RTL
+reading the RTL against the documents. Every top survivor passed all runs
+in the mutant check itself (nine on 54d9e6b, ten on 046d7f5); beyond that
+the top's reasons were not checked by simulation, except for top 97 as noted below. Each partition survivor was also made by hand in a copy of the RTL
 outside the repository, and every partition run passes with it, from a zero,
 an all-ones and a random start. "Masked" means that
 the sequencer waits for all four partitions, so a capture in ``g_part[0]``
@@ -432,7 +442,9 @@ top 4       element rays take the refraction unit's long     Results are unchang
                                                              ray. The documents give measured march
                                                              figures, not a bound that the bench could
                                                              hold it to, and the turnaround still meets
-                                                             its 40,000 cycle limit (34,452).
+                                                             its 40,000 cycle limit (31,718 on the
+                                                             workload and 35,672 on long_march, on
+                                                             046d7f5).
 top 15,     a synchronizer stage or a valid bit that is      The register's input is cleared by the same
 top 21,     never reset                                      reset, and every reset of its domain comes
 part 8                                                       through a synchronizer that holds the domain
