@@ -7,11 +7,13 @@ copies of the hardened partition (``beam_partition``) and 18 single-port
 512x64 SRAMs, in IHP SG13G2 at 120 MHz, closed to the product's long-life
 grade.
 
-.. release commit: to be filled in by the release run
+The RTL and the layouts of both levels are those of commit 0102421. Later
+commits change only documents and the pending list.
 
-The release is the commit named above, rebuilt from a clean checkout by
-``make signoff``. Nothing that the flow builds is committed, so the hand-off
-views come from that rebuild.
+.. verdict from the whole runs of commit 0102421
+
+Nothing that the flow builds is committed, so the hand-off views come from a
+rebuild of the release commit from a clean checkout by ``make signoff``.
 
 Contents
 --------
@@ -38,62 +40,57 @@ Contents
 Verdict
 -------
 
-.. figures from the last whole sign-off runs, on the layouts of commit 9a6989d
-
-Neither level is signed off yet.
-
-=================== ================== =====================================================
-level               verdict            open checks
-=================== ================== =====================================================
-``beam_partition``  FAIL               mutants: 25 of 30 caught, 26 needed; the run also
-                                       failed on a pending row for its mutant run, which has
-                                       since been removed
-``imaging_engine``  OPEN               mutants: 23 of 30 caught, 26 needed; levels, which
-                                       reads the partition's last whole run
-=================== ================== =====================================================
-
-Every other check of both levels passed in those runs: timing in every mode
-and corner, clocks, electrical rules, placement, routing, antennas, grid,
-static drop, DRC, LVS, equivalence with the RTL, crossings and gate-level
-simulation. Every one of the project's own checks passed on the same
-layouts, the flat timing check with the constraints of commit f255971
-(integration notes, "Timing views and the flat check").
+.. verdict from the whole runs of commit 0102421
 
 Open items
 ----------
 
 Each open check has its row in the pending list (``signoff/pending``):
 
-========================================= ========================================================
-pending row                               item
-========================================= ========================================================
-``beam_partition:mutants:all``            25 of 30 mutants caught at the partition, 26 needed; the
-                                          survivors and their reasons are in the verification
-                                          document
-``imaging_engine:mutants:all``            23 of 30 caught at the top, 26 needed
-``imaging_engine:levels``                 open until the partition's own whole run passes
-``checks-timing``                         flat timing misses on the layouts of commit d48d9ae; the
-                                          check passed on the layouts of commit 9a6989d with the
-                                          constraints of commit f255971, which the layouts were
-                                          not built with
-========================================= ========================================================
+================================================ ========================================================
+pending row                                      item
+================================================ ========================================================
+``imaging_engine:mutants:all``                   24 of 30 mutants caught at the top, 26 needed (18 of 20
+                                                 in control logic), from the mutant check on commit
+                                                 046d7f5; the survivors and their reasons are in the
+                                                 verification document
+``imaging_engine:electrical:slew/MODE/slow``     one net from a repair buffer into a slew buffer reads
+                                                 1.099 and 1.118 ns against 1.0 ns at the slow corner
+                                                 in the ``func``, ``eol`` and ``shift`` modes, from the
+                                                 top's whole run on the layout of commit 0102421
+``imaging_engine:slack:setup/eol/slow``          -0.029 ns on 3 of 17,594 endpoints (``u_tracker``'s
+                                                 profile into a ray lane's divisor), from the same run
+``checks-timing``                                flat timing missed on the layouts of commit d48d9ae;
+                                                 it passes on the first-pass layouts with the
+                                                 constraints of commit f255971 (run record "Flat
+                                                 timing: what the top's constraints state in each
+                                                 mode"), and the final layouts' figures are not yet
+                                                 recorded
+================================================ ========================================================
+
+``MODE`` stands for each of the three modes, which have a row each, and the
+corner keys are shortened to ``slow``. The partition has no row left. Its
+bench catches 27 of 30 mutants and 17 of 20 in control logic (``signoff run
+signoff/beam_partition.toml --only mutants`` on commit 54f9ec1), with 99.5%
+of lines and 99.4% of branches covered, and its whole sign-off run on the
+final partition layout gave SIGNOFF PASS.
 
 Also open, outside the pending list:
 
-- The RTL has changed since the layouts of commit 9a6989d (review finding
-  16, the surface node row; the arming time-out with ``STATUS.arm_timeout``),
-  and so have the top's constraints. The layouts must be rebuilt before
-  release, and every figure of this note is refreshed from that run.
-- Review finding 17, the turnaround floor of the shared refraction unit.
-- The design is larger than planned: 115,330 routed cells and 18 SRAMs
+- The design is larger than planned: 123,182 routed cells and 18 SRAMs
   against the requirements' 68,000 placed instances (floorplan document,
-  "Planned size").
-- The top's global route leaves an overflow of 10 tracks, though detailed
-  routing, DRC and LVS are clean (run record "Top routing past the memory
-  column", and run 29 in the run table).
+  "Planned size", counted on the final layouts of commit 0102421).
+- The top's bench takes 60.8 s of simulation for its ten runs on commit
+  046d7f5, against 40 s (verification document, "Gaps").
+- The top's global route still reports overflow on the final layouts (42
+  tracks on 40 gcell edges in its last full pass, read from the step's log).
+  Detailed routing and DRC are judged by the whole sign-off run.
 - The end-of-life views hold the grade's derates in their checks, but not in
   their clock-to-output and clock tree arcs (integration notes, "Timing
   views and the flat check").
+- The integration notes still give the figures of the layouts of commit
+  9a6989d where a paragraph says so (scan chains, drop, hand-off views and
+  flat timing). The release run refreshes them.
 
 Rebuilding
 ----------
