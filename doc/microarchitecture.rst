@@ -335,10 +335,11 @@ Neither search script is in the repository.
 
 Measured figures. The "before" column is the RTL before the queue (commit
 5917b9c), the "after" column the RTL with the queue, the overlapped
-interpolator and the busy fix (commit 4eace17). Unit bench figures come from
-``tests/unit/ray/run.sh`` (with ``RAY_RTL`` set to an export of the older RTL
-for the first column), testbench figures from ``signoff run
-signoff/imaging_engine.toml --only design,bench``.
+interpolator and the busy fix (commit 0de6982, unchanged since). Unit bench
+figures come from ``tests/unit/ray/run.sh`` (with ``RAY_RTL`` set to an
+export of the older RTL for the first column). The testbench figures of the
+"after" column come from ``signoff run signoff/imaging_engine.toml --only
+design,bench`` on commit 046d7f5, in which all ten runs pass.
 
 ============================== ======== ======== ====================================
 figure                         before   after    run
@@ -358,11 +359,11 @@ figures of the "before" column were run at commit 5c0d772, whose RTL is that
 of 5917b9c. The unit bench holds ``shelf_refracted`` and
 ``wide_fan_refracted`` to 35,700 cycles and fails on the RTL before the queue,
 and it fails any node write in the cycle of done or later (159 such writes on
-``ridge_refracted`` with the RTL of commit 60ebe7c, before the busy fix).
+``ridge_refracted`` with the RTL of commit a7d2b4d, before the busy fix).
 
 Cost. A quick synthesis of the top with the flow's synthesis script gave
 39,255 cells before the queue (commit 5c0d772) and 40,585 with the queue and
-the overlapped interpolator (RTL of commit 34e573a). The queue takes 1,212 of
+the overlapped interpolator (RTL of commit a7d2b4d). The queue takes 1,212 of
 the 1,330 added cells and the overlapped interpolator 118. The busy fix adds
 one comparison a lane and was not synthesized separately. The refraction
 unit's record registers now fan out to eight queue entries of 125 bits, and
