@@ -146,8 +146,9 @@ the list.
 Cases
 -----
 
-All cases but ``level_pair`` use the same ray table, and all but the saturation case share the
-workload's registers: ``T0_OFFSET`` 320 (5 samples), ``APERTURE`` 64 and a
+All cases but ``level_pair`` and ``long_march`` use the same ray table, and
+all but the saturation and ``long_march`` cases share the workload's
+registers: ``T0_OFFSET`` 320 (5 samples), ``APERTURE`` 64 and a
 taper of weights from 64 at the array's ends to 128 in the middle. Figures are
 those printed by the generator.
 
@@ -190,6 +191,13 @@ case                frames what it exercises
                            13e). Of the 120 such pairs, 54 lie on node rows 1 to 4, which the
                            interface sweep reads. The generator checks that there are at least
                            10 there and that swapping the two rays changes the frame.
+``long_march``      1      The slowest ray march that a search over scenes found, with its own
+                           ray table and speeds: a receive fan of 55.8 degrees onto aluminium
+                           (6,320 m/s) under 2.3 mm of water (1,409 m/s), on a surface tilted
+                           -0.7 degrees. The generator checks that over three quarters of the
+                           receive rays lie beyond the critical angle and that the surface lies
+                           at least 16 rows deep on every line. The testbench holds its
+                           turnaround to 40,000 cycles (35,672 on commit 046d7f5).
 =================== ====== ========================================================================
 
 Model tests
