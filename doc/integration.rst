@@ -7,9 +7,11 @@ nothing inside it is placed, routed or timed at the chip level beyond its
 pins. The chip connects the pins on three edges, feeds the supply at the east
 and west edges on TopMetal2, and routes nothing over the block.
 
-Figures below come from the final layouts of commit 9a6989d and the sign-off
-runs on them, unless a paragraph names another run. The views were written
-from the same layouts by ``make handoff``.
+Figures below come from the layouts of commit 9a6989d and the sign-off runs
+on them, unless a paragraph names another run. The views were written from
+the same layouts by ``make handoff``. The outline and the scan chains are
+those of the final layouts of commit 0102421, and the other figures are
+refreshed from the whole runs on those layouts.
 
 .. figures from the final layouts of commit 9a6989d
 
@@ -217,8 +219,9 @@ Rules for the surroundings
   sample period before the next firing. The engine requests a shot only once
   every capture has seen ``sample_valid`` low. From commit 3c68c11 on, a
   deserializer that never drops it makes each frame end after 4,096 core
-  cycles with ``STATUS.arm_timeout``; the layouts of commit 9a6989d do not
-  hold that change, and there such a deserializer stalls the frame.
+  cycles with ``STATUS.arm_timeout``. The final layouts of commit 0102421
+  hold that change. The layouts of commit 9a6989d do not, and there such a
+  deserializer stalls the frame.
 - The frame memory may hold ``line_ready`` low for any time. A frame's lines are
   sent in order, and the next frame's image is not started until the last word
   has left.
@@ -239,7 +242,7 @@ every clock gate and takes the raw reset ports to the registers. Chains
 ``2p`` and ``2p+1`` run through partition copy ``g_part[p].u_part``; copy 0
 is the northern one.
 
-.. figures from the chain listings and make checks-scan, on the layouts of commit 9a6989d
+.. chain figures from the chain listings of the final layouts of commit 0102421
 
 ================ ============================== ============ =============================== =================
 chains           ports                          flops        clocks                          lockup latches
@@ -247,19 +250,18 @@ chains           ports                          flops        clocks             
 0, 2, 4, 6       ``scan_in``/``scan_out`` of    928 each     476 ``clk_core``, 452           2, after flops
                  the chain                                   ``clk_sample``                  235 and 687
 1, 3, 5, 7       the same                       927 each     ``clk_core``                    none
-8                ``scan_in[8]``,                1,971        1,886 ``clk_core``, 85          2, after flops
-                 ``scan_out[8]``                             ``clk_reg``                     510 and 595
-9, 10, 11        the same                       1,883,       ``clk_core``                    none
-                                                1,883 and
-                                                1,881
+8                ``scan_in[8]``,                2,128        2,043 ``clk_core``, 85          2, after flops
+                 ``scan_out[8]``                             ``clk_reg``                     440 and 525
+9, 10, 11        the same                       2,040 each   ``clk_core``                    none
 ================ ============================== ============ =============================== =================
 
-The longest chain, 1,971 flops, sets the shift length. The lengths and the
+The longest chain, 2,128 flops, sets the shift length. The lengths and the
 order come from the stitching steps' listings (``build/LEVEL/scan_chains.tsv``).
 The project's scan flush check shifted a pattern through all twelve chains of
 the block's final netlists in the simulator; each came out after exactly its
 listed length, with every flop in its listed place (``make checks-scan``, on
-the layouts of commit 9a6989d).
+the layouts of commit 9a6989d, whose top chains held 1,971 and 1,883 flops).
+Its result on the final layouts is not given here.
 
 Power
 -----
