@@ -400,9 +400,10 @@ The partition now meets both bars. Its last row comes from
 b768876. The capture run catches part 27 and part 108. The mutant check took
 7.0 minutes there, against 8.5 minutes for the bench before it on commit
 0213959 in the same session, so the machine's load and not the new cases sets
-most of the difference from the 3.6 minutes above. The check still ends FAIL
-only because the pending row for the partition's mutants now has nothing under
-it and must be removed.
+most of the difference from the 3.6 minutes above. That check ended FAIL only
+because the pending row for the partition's mutants then had nothing under
+it. The row has since been removed, and the partition's whole sign-off run on
+its final layout gives SIGNOFF PASS.
 The reset run now adds a core reset early in a record. It was written for the
 mutant that leaves partition 3's core reset stuck high: that capture stays
 armed through the reset with its word count, so it writes the next record of
