@@ -9,7 +9,8 @@ hold and DRC were not run, and the overflow column gives the global placer's
 final density overflow. From run 11 on the partition is routed, and from
 run 21 the top, and WNS, TNS and hold are the sign-off's worst over every
 mode and corner on its own extraction, overflow is that of global routing,
-and DRC counts the router's violations.
+and DRC counts the router's violations. Runs 30 and 31 give the flow's own
+end-of-life slack on its own extraction, and runs 32 to 35 sign-off's.
 
 ===== ============== ======================================= ============ ========= ========== ====== =========== ===== ============= ===========================
 run   level          change                                  stage        WNS (ns)  TNS (ns)   hold   overflow    DRC   cell area     record
@@ -72,6 +73,20 @@ run   level          change                                  stage        WNS (n
 29    imaging_engine shift hold on its own constraints,      routed, ECO  +0.071    0          +0.038 10          0     1,014,135     Top sign-off
                      port registers 0.15 ns more hold; full
                      sign-off
+30    imaging_engine 60 um memory corners, constraints       routed, ECO  +0.078    0          +0.020 5           0     not recorded  Top global route: memory
+                     of the flat check; RTL of f255971                                                                                corners and placement
+                                                                                                                                      density
+31    imaging_engine surface rule and arming time-out;       routed, ECO  +0.089    0          -0.059 19          0     not recorded  Top global route: memory
+                     placement density 0.50                                                                                           corners and placement
+                                                                                                                                      density
+32    imaging_engine record queue (branch); sign-off         routed, ECO  +0.035    0          +0.032 20          0     not recorded  Top closure on the final
+                     slack and electrical                                                                                             RTL
+33    imaging_engine memory bands, reset tree, setup         routed, ECO  +0.100    0          +0.036 20          0     not recorded  Top closure on the final
+                     0.15 and hold 0.06 ns margins                                                                                    RTL
+34    imaging_engine final RTL, useful skew at the ECO;      routed, ECO  -0.029    -0.04      +0.086 32          0     see record    Top closure on the final
+                     full sign-off                                                                                                    RTL
+35    beam_partition layout unchanged; full sign-off         routed, ECO  +0.113    0          +0.072 0           0     228,711       Top closure on the final
+                     with --record                                                                                                    RTL
 ===== ============== ======================================= ============ ========= ========== ====== =========== ===== ============= ===========================
 
 WNS and TNS are the worst over all path groups of the level. Cell area is the
