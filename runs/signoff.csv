@@ -1,6 +1,6 @@
 name,figure,value
 beam_partition,bench_angle_cycles,16399
-beam_partition,bench_turnaround_cycles,34350
+beam_partition,bench_turnaround_cycles,31718
 beam_partition,cell_area_um2,228711
 beam_partition,core_area_um2,536603
 beam_partition,die_area_um2,894835
@@ -9,23 +9,23 @@ beam_partition,exceptions,13
 beam_partition,hold_slack_ns,0.072213
 beam_partition,max_delays_ns,8
 beam_partition,period_ns,8.333
-beam_partition,power_mw,12.7527
+beam_partition,power_mw,13.1028
 beam_partition,setup_slack_ns,0.112841
 beam_partition,synth_cells,10042
 beam_partition,timed_endpoints,16218
 beam_partition,wire_length_um,628143
 imaging_engine,bench_angle_cycles,16399
-imaging_engine,bench_turnaround_cycles,34350
-imaging_engine,cell_area_um2,1.01414e+06
+imaging_engine,bench_turnaround_cycles,31718
+imaging_engine,cell_area_um2,1.13394e+06
 imaging_engine,core_area_um2,6.82785e+06
 imaging_engine,die_area_um2,6.8702e+06
-imaging_engine,excepted_endpoints,836
-imaging_engine,exceptions,7
-imaging_engine,hold_slack_ns,0.038107
+imaging_engine,excepted_endpoints,630
+imaging_engine,exceptions,10
+imaging_engine,hold_slack_ns,0.085889
 imaging_engine,max_delays_ns,8
 imaging_engine,period_ns,8.333
-imaging_engine,power_mw,80.7325
-imaging_engine,setup_slack_ns,0.071029
-imaging_engine,synth_cells,37850
-imaging_engine,timed_endpoints,69289
-imaging_engine,wire_length_um,3.47353e+06
+imaging_engine,power_mw,82.8245
+imaging_engine,setup_slack_ns,-0.029138
+imaging_engine,synth_cells,40364
+imaging_engine,timed_endpoints,57705
+imaging_engine,wire_length_um,4.15672e+06
