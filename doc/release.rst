@@ -10,7 +10,10 @@ grade.
 The RTL and the layouts of both levels are those of commit 0102421. Later
 commits change only documents and the pending list.
 
-.. verdict from the whole runs of commit 0102421
+The whole sign-off runs on these layouts (``signoff run --record``, into
+``build/signoff/<level>``) gave SIGNOFF PASS for ``beam_partition`` and
+SIGNOFF OPEN for ``imaging_engine``, so 1.0 is not signed off at the top.
+``make signoff`` from a clean clone was not run on the release commit.
 
 Nothing that the flow builds is committed, so the hand-off views come from a
 rebuild of the release commit from a clean checkout by ``make signoff``.
@@ -40,7 +43,19 @@ Contents
 Verdict
 -------
 
-.. verdict from the whole runs of commit 0102421
+================== ============= ==============================================
+level              verdict       checks
+================== ============= ==============================================
+``beam_partition`` SIGNOFF PASS  29 passed; setup +0.113 ns, hold +0.072 ns
+``imaging_engine`` SIGNOFF OPEN  27 passed; open: mutants (24 of 30), slack
+                                 (setup -0.029 ns at end of life, slow), electrical
+                                 (one net at 1.118 ns of slew); hold +0.086 ns
+================== ============= ==============================================
+
+The project's own checks (``make checks``) pass for utilization, outline and
+channels, the scan flush of all 12 chains and the four-state control
+outputs, and fail for flat timing, the trunk report and the top's drop on
+our own analysis, each with its row below.
 
 Open items
 ----------
@@ -60,12 +75,13 @@ pending row                                      item
                                                  top's whole run on the layout of commit 0102421
 ``imaging_engine:slack:setup/eol/slow``          -0.029 ns on 3 of 17,594 endpoints (``u_tracker``'s
                                                  profile into a ray lane's divisor), from the same run
-``checks-timing``                                flat timing missed on the layouts of commit d48d9ae;
-                                                 it passes on the first-pass layouts with the
-                                                 constraints of commit f255971 (run record "Flat
-                                                 timing: what the top's constraints state in each
-                                                 mode"), and the final layouts' figures are not yet
-                                                 recorded
+``checks-timing``                                flat timing over both levels meets every mode and
+                                                 corner but end-of-life slow, where it reads the top's
+                                                 -0.029 ns path above (final layouts, ``make checks``)
+``checks-trunks``                                one 0.07 um piece of the core clock's entry net on
+                                                 Metal5 at 0.20 um, under the trunk width of 0.40 um
+``checks-power``                                 the top's VSS drop reads 2.389% on our own analysis
+                                                 against its share of 2.0%; sign-off's analysis passes
 ================================================ ========================================================
 
 ``MODE`` stands for each of the three modes, which have a row each, and the
@@ -82,9 +98,9 @@ Also open, outside the pending list:
   "Planned size", counted on the final layouts of commit 0102421).
 - The top's bench takes 60.8 s of simulation for its ten runs on commit
   046d7f5, against 40 s (verification document, "Gaps").
-- The top's global route still reports overflow on the final layouts (42
-  tracks on 40 gcell edges in its last full pass, read from the step's log).
-  Detailed routing and DRC are judged by the whole sign-off run.
+- The top's global route ends 32 tracks over on 32 gcell edges after its
+  repair (42 on 40 before it), read from the step's log; detailed routing
+  ends with no violation.
 - The end-of-life views hold the grade's derates in their checks, but not in
   their clock-to-output and clock tree arcs (integration notes, "Timing
   views and the flat check").

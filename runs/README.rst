@@ -83,7 +83,7 @@ run   level          change                                  stage        WNS (n
                      slack and electrical                                                                                             RTL
 33    imaging_engine memory bands, reset tree, setup         routed, ECO  +0.100    0          +0.036 20          0     not recorded  Top closure on the final
                      0.15 and hold 0.06 ns margins                                                                                    RTL
-34    imaging_engine final RTL, useful skew at the ECO;      routed, ECO  -0.029    -0.04      +0.086 32          0     see record    Top closure on the final
+34    imaging_engine final RTL, useful skew at the ECO;      routed, ECO  -0.029    -0.04      +0.086 32          0     1,133,900     Top closure on the final
                      full sign-off                                                                                                    RTL
 35    beam_partition layout unchanged; full sign-off         routed, ECO  +0.113    0          +0.072 0           0     228,711       Top closure on the final
                      with --record                                                                                                    RTL
