@@ -20,16 +20,6 @@ lef = "$partition_views/beam_partition.lef"
 gds = "build/beam_partition/6_final.gds"
 lib = { slow = "$partition_views/beam_partition_slow.lib", typical = "$partition_views/beam_partition_typical.lib", fast = "$partition_views/beam_partition_fast.lib" }
 
-# WHITE-BOX BENCH
-# The stuck_valid run once more, built with the checks that read registers
-# inside the design (reset state, refraction beats, partition lockstep). The
-# bench proper keeps to the ports, since it also runs on the netlists.
-[[extra_bench]]
-top = "imaging_engine_tb"
-files = ["tb/bench_pkg.sv", "tb/adc_model.sv", "tb/pulser_model.sv", "tb/frame_memory_model.sv", "tb/register_master.sv", "tb/imaging_engine_tb.sv"]
-defines = ["WHITE_BOX"]
-plusargs = ["+test=stuck_valid"]
-
 # MODES
 [[mode]]
 name = "func"

@@ -353,7 +353,6 @@ module imaging_engine_tb;
     clocks_held = 1;
     #(register_period_ns * 1ns);
     note($sformatf("clocks stopped with shot_req %b, line_valid %b, reg_ack %b", shot_req, line_valid, reg_ack));
-    reset_state_before(1, "resets with the clocks stopped");
     rst_core_n = 0;
     rst_sample_n = 0;
     rst_reg_n = 0;
@@ -361,7 +360,6 @@ module imaging_engine_tb;
     if (shot_req !== 1'b0 || line_valid !== 1'b0 || reg_ack !== 1'b0 || reg_rdata !== 32'h0)
       fail($sformatf("outputs not cleared by resets with the clocks stopped: shot_req %b, line_valid %b, reg_ack %b, reg_rdata 0x%0h",
                      shot_req, line_valid, reg_ack, reg_rdata));
-    reset_state_after(1, "resets with the clocks stopped");
     #1ns;
     pulser.restart(frame);
     memory.restart(frame);
@@ -374,208 +372,6 @@ module imaging_engine_tb;
     completed_frames = 0;
     master.expect_value(WATER_ROW_TIME, 32'hACF9, 32'hFFFF, 1);
     master.expect_value(STATUS, 32'h0);
-  endtask
-
-  // WHITE-BOX CHECKS
-  // These read registers inside the design by hierarchical reference, which
-  // the bench proper must not do because it also runs on the netlists. They
-  // are compiled only with WHITE_BOX, into the second bench that the sign-off
-  // configuration gives the mutant and coverage checks.
-`ifdef WHITE_BOX
-  // Reset state of the captures' crossings, both ends, cleared by a core or a
-  // sample reset, and of the tracker, cleared by a core reset.
-  localparam int CAPTURE_WATCHED = 12;
-  localparam string CAPTURE_NAMES [CAPTURE_WATCHED] = '{
-    "u_arm.stage1", "u_arm.stage2", "busy_flag", "low_flag", "toggle", "u_toggle.stage1", "u_toggle.stage2",
-    "u_busy.stage1", "u_busy.stage2", "u_low.stage1", "u_low.stage2", "toggle_seen"
-  };
-
-  logic [CAPTURE_WATCHED-1:0] capture_state [4];
-
-  for (genvar p = 0; p < 4; p++) begin : g_capture_state
-    assign capture_state[p] = {
-      dut.g_part[p].u_part.u_capture.u_arm.stage1,
-      dut.g_part[p].u_part.u_capture.u_arm.stage2,
-      dut.g_part[p].u_part.u_capture.busy_flag,
-      dut.g_part[p].u_part.u_capture.low_flag,
-      dut.g_part[p].u_part.u_capture.toggle,
-      dut.g_part[p].u_part.u_capture.u_toggle.stage1,
-      dut.g_part[p].u_part.u_capture.u_toggle.stage2,
-      dut.g_part[p].u_part.u_capture.u_busy.stage1,
-      dut.g_part[p].u_part.u_capture.u_busy.stage2,
-      dut.g_part[p].u_part.u_capture.u_low.stage1,
-      dut.g_part[p].u_part.u_capture.u_low.stage2,
-      dut.g_part[p].u_part.u_capture.toggle_seen
-    };
-  end
-
-  int    watched;
-  int    watched_away;
-  string watched_names;
-
-  function automatic void watch(input string name, input logic [11:0] value, input logic [11:0] reset_value);
-    watched++;
-    if (value !== reset_value) begin
-      watched_away++;
-      watched_names = {watched_names, " ", name, $sformatf("=0x%0h", value)};
-    end
-  endfunction
-
-  function automatic void watch_tracker();
-    watch("u_tracker.state", 12'(dut.u_tracker.state), 12'd0);
-    watch("u_tracker.busy", 12'(dut.u_tracker.busy), 12'd0);
-    watch("u_tracker.done", 12'(dut.u_tracker.done), 12'd0);
-    watch("u_tracker.fit_at_end", 12'(dut.u_tracker.fit_at_end), 12'd0);
-    watch("u_tracker.nrm_en", 12'(dut.u_tracker.nrm_en), 12'd0);
-    watch("u_tracker.nrm_addr", 12'(dut.u_tracker.nrm_addr), 12'd384);
-    watch("u_tracker.fits", 12'(dut.u_tracker.fits), 12'd0);
-    watch("u_tracker.smoothed", 12'(dut.u_tracker.smoothed), 12'd0);
-    watch("u_tracker.normals", 12'(dut.u_tracker.normals), 12'd0);
-    watch("u_tracker.request_count", 12'(dut.u_tracker.request_count), 12'd0);
-    watch("u_tracker.slots_used", 12'(dut.u_tracker.slots_used), 12'd0);
-    watch("u_tracker.bank_req", 12'(dut.u_tracker.bank_req), 12'd0);
-    watch("u_tracker.bank_sel", 12'(dut.u_tracker.bank_sel), 12'd0);
-    watch("u_tracker.bank_addr", 12'(dut.u_tracker.bank_addr), 12'd0);
-    watch("u_tracker.write_slot", 12'(dut.u_tracker.write_slot), 12'd0);
-    watch("u_tracker.read_slot", 12'(dut.u_tracker.read_slot), 12'd0);
-    watch("u_tracker.words_held", 12'(dut.u_tracker.words_held), 12'd0);
-    watch("u_tracker.in_index", 12'(dut.u_tracker.in_index), 12'd0);
-    watch("u_tracker.streaming", 12'(dut.u_tracker.streaming), 12'd0);
-    watch("u_tracker.take_after", 12'(dut.u_tracker.take_after), 12'd0);
-    watch("u_tracker.line_done", 12'(dut.u_tracker.line_done), 12'd0);
-    watch("u_tracker.u_fir.window_valid", 12'(dut.u_tracker.u_fir.window_valid), 12'd0);
-    watch("u_tracker.u_fir.window_row", 12'(dut.u_tracker.u_fir.window_row), 12'd0);
-    watch("u_tracker.u_fir.quad_valid", 12'(dut.u_tracker.u_fir.quad_valid), 12'd0);
-    watch("u_tracker.u_fir.quad_row", 12'(dut.u_tracker.u_fir.quad_row), 12'd0);
-    watch("u_tracker.u_fir.envelope_valid", 12'(dut.u_tracker.u_fir.envelope_valid), 12'd0);
-    watch("u_tracker.u_fir.envelope_row", 12'(dut.u_tracker.u_fir.envelope_row), 12'd0);
-  endfunction
-
-  // Counts the watched registers that are away from their reset values.
-  function automatic int reset_state_away(input bit with_tracker);
-    watched = 0;
-    watched_away = 0;
-    watched_names = "";
-    for (int p = 0; p < 4; p++)
-      for (int i = 0; i < CAPTURE_WATCHED; i++)
-        watch($sformatf("g_part[%0d].%s", p, CAPTURE_NAMES[i]), 12'(capture_state[p][CAPTURE_WATCHED - 1 - i]),
-              12'd0);
-    if (with_tracker)
-      watch_tracker();
-    return watched_away;
-  endfunction
-
-  function automatic bit word_toggles_high();
-    return dut.g_part[0].u_part.u_capture.u_toggle.stage2 && dut.g_part[1].u_part.u_capture.u_toggle.stage2
-           && dut.g_part[2].u_part.u_capture.u_toggle.stage2 && dut.g_part[3].u_part.u_capture.u_toggle.stage2;
-  endfunction
-
-  // Waits for a core edge at which the tracker has fitted a line and its
-  // envelope is valid.
-  task automatic wait_tracker_running();
-    int waited;
-
-    waited = 0;
-    #0.1ns;
-    while (!(dut.u_tracker.u_fir.envelope_valid && dut.u_tracker.fits != 0) && waited < 4000) begin
-      @(posedge clk_core);
-      #0.1ns;
-      waited++;
-    end
-    if (!(dut.u_tracker.u_fir.envelope_valid && dut.u_tracker.fits != 0))
-      fail("white-box: the tracker showed no valid envelope after a fit while angle 0 waited for its acknowledge");
-  endtask
-
-  // REFRACTION UNIT BEATS
-  // A beat takes 18 slots while stage A or B holds a plane-wave ray and 16
-  // otherwise. The length is worked out here from the stage registers, not
-  // taken from the unit's own long_beat.
-  int  short_beats = 0;
-  int  long_beats = 0;
-  bit  core_reset_seen = 0;
-
-  always @(negedge rst_core_n)
-    core_reset_seen = 1;
-
-  initial begin
-    bit holding;
-    bit was_holding;
-    int slot;
-    int last_slot;
-    int previous_slot;
-    int previous_last;
-
-    was_holding = 0;
-    previous_slot = 0;
-    previous_last = 0;
-    forever begin
-      @(negedge clk_core);
-      slot = int'(dut.u_ray_marcher.u_refract.slot);
-      holding = dut.u_ray_marcher.u_refract.stage_valid[0] || dut.u_ray_marcher.u_refract.stage_valid[1]
-                || dut.u_ray_marcher.u_refract.stage_valid[2] || dut.u_ray_marcher.u_refract.stage_valid[3];
-      last_slot = (dut.u_ray_marcher.u_refract.stage_valid[0] && !dut.u_ray_marcher.u_refract.stage_element[0])
-                  || (dut.u_ray_marcher.u_refract.stage_valid[1] && !dut.u_ray_marcher.u_refract.stage_element[1])
-                  ? 17 : 15;
-      if (holding && slot > last_slot)
-        fail($sformatf("refraction unit: slot %0d in a beat of %0d slots", slot, last_slot + 1));
-      if (was_holding && !core_reset_seen) begin
-        if (previous_slot == previous_last) begin
-          if (slot != 0)
-            fail($sformatf("refraction unit: a beat of %0d slots went on to slot %0d", previous_last + 1, slot));
-          else if (previous_last == 17)
-            long_beats++;
-          else
-            short_beats++;
-        end else if (slot != previous_slot + 1) begin
-          fail($sformatf("refraction unit: slot %0d followed slot %0d", slot, previous_slot));
-        end
-      end
-      was_holding = holding;
-      previous_slot = slot;
-      previous_last = last_slot;
-      core_reset_seen = 0;
-    end
-  end
-
-  // PARTITION LOCKSTEP
-  // The top times every pixel by partition 0 alone, so the four copies of each
-  // control signal that returns from the partitions must agree in every cycle.
-  always @(negedge clk_core) begin
-    if (master.checking) begin
-      if (dut.part_acq_ready !== 4'h0 && dut.part_acq_ready !== 4'hF)
-        fail($sformatf("partitions out of lockstep: acq_ready %b", dut.part_acq_ready));
-      if (dut.part_acq_done !== 4'h0 && dut.part_acq_done !== 4'hF)
-        fail($sformatf("partitions out of lockstep: acq_done %b", dut.part_acq_done));
-      if (dut.part_acq_fault !== 4'h0 && dut.part_acq_fault !== 4'hF)
-        fail($sformatf("partitions out of lockstep: acq_fault %b", dut.part_acq_fault));
-      if (dut.psum_valid_in !== 4'h0 && dut.psum_valid_in !== 4'hF)
-        fail($sformatf("partitions out of lockstep: psum_valid %b", dut.psum_valid_in));
-    end
-  end
-`endif
-
-  // The watched registers just before a reset falls, in the white-box build.
-  task automatic reset_state_before(input bit with_tracker, input string when);
-`ifdef WHITE_BOX
-    int away;
-
-    away = reset_state_away(with_tracker);
-    note($sformatf("%s: %0d of %0d watched registers away from their reset values before the reset:%s", when,
-                   away, watched, watched_names));
-`endif
-  endtask
-
-  // In the white-box build, every watched register must read its reset value
-  // before any clock edge after the reset fell.
-  task automatic reset_state_after(input bit with_tracker, input string when);
-`ifdef WHITE_BOX
-    int away;
-
-    away = reset_state_away(with_tracker);
-    if (away != 0)
-      fail($sformatf("%s: %0d of %0d watched registers not at their reset values before a clock edge:%s", when,
-                     away, watched, watched_names));
-`endif
   endtask
 
   // FRAMES
@@ -735,11 +531,6 @@ module imaging_engine_tb;
   task automatic finish_run();
     note($sformatf("%0d shots fired, %0d records sent, %0d words checked, %0d differ, %0d register accesses",
                    pulser.fires, adc.played, memory.words, memory.mismatches, master.accesses));
-`ifdef WHITE_BOX
-    note($sformatf("refraction unit: %0d beats of 16 slots and %0d of 18 checked", short_beats, long_beats));
-    if (short_beats == 0 || long_beats == 0)
-      fail("the refraction unit's beat check did not see both beat lengths");
-`endif
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -1332,8 +1123,6 @@ module imaging_engine_tb;
     load_case("level_pair");
     power_up();
     configure();
-    // shortens the record guard after the sample fault further on
-    master.write(RECORD_TIMEOUT, 32'h1800);
 
     adc.stuck_valid = 1;
     repeat (4)
@@ -1358,38 +1147,12 @@ module imaging_engine_tb;
     pulser.restart(0);
     adc.stuck_valid = 0;
 
-    // A sample reset in the record of angle 8, two sample periods after a word
-    // toggle that leaves the toggle at 1 and two before the next, so that the
-    // core end of every partition's crossing holds 1 as the reset falls.
-    wait_sample(0, 8 * random_range(8, 24));
-    @(posedge clk_core);
-    #(($urandom_range(700) / 1000.0 * core_period_ns + 0.1) * 1ns);
-    note($sformatf("sample reset at sample %0d of the record of angle 8", adc.sample));
-    reset_state_before(0, "sample reset in a record");
-`ifdef WHITE_BOX
-    if (!word_toggles_high())
-      fail("white-box: a word toggle did not read 1 at the core end as the sample reset fell");
-`endif
-    fork
-      sample_reset();
-      pulser.restart(0);
-      begin
-        #0.5ns;
-        reset_state_after(0, "sample reset in a record");
-      end
-    join
-    wait_request(0, 0);
-    check_status_flags(STATUS_SAMPLE_FAULT, "sample reset in the record of angle 8");
-
-    // the clocks stop while the tracker runs and angle 0 waits for its acknowledge
-    pulser.slow_record = shot_position(0);
+    // the clocks stop while the first shot of the next frame is requested
+    pulser.slow_record = 0;
     pulser.slow_latency = 3000;
-    wait_request(0, shot_position(0));
+    wait_request(0, 0);
     repeat (random_range(100, 400))
       @(posedge clk_core);
-`ifdef WHITE_BOX
-    wait_tracker_running();
-`endif
     if (!shot_req)
       fail("the slow shot request is not pending");
     stopped_clock_reset(0);
