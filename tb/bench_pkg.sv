@@ -19,6 +19,8 @@ package bench_pkg;
   // SPECIFICATION LIMITS
   localparam int ANGLE_CYCLES_LIMIT = 16800;
   localparam int TURNAROUND_LIMIT = 40000;
+  localparam int MARCH_SLOWEST_FOUND = 35011;   // turnaround budget basis
+  localparam int TRACKER_AND_DRAINS = 2252;
   localparam int SWEEP_PIXEL_CYCLES = 16384;
   localparam real CORE_RESET_NS = 160.0;
   localparam real SAMPLE_RESET_NS = 100.0;

@@ -448,6 +448,13 @@ module imaging_engine_tb;
     if (int'(turnaround) < low || int'(turnaround) > high)
       fail($sformatf("frame %0d: TURNAROUND %0d lies outside %0d to %0d cycles seen at the ports",
                      frame, turnaround, low, high));
+
+    // The turnaround budget takes the march as at most the slowest that the
+    // search over scenes found, so a longer one is a new worst case or a fault.
+    if (int'(turnaround) > MARCH_SLOWEST_FOUND + TRACKER_AND_DRAINS)
+      fail($sformatf("frame %0d: TURNAROUND %0d exceeds the slowest march found (%0d) with the tracker and drains (%0d)",
+                     frame, turnaround, MARCH_SLOWEST_FOUND, TRACKER_AND_DRAINS));
+
     if (int'(angle_cycles) < SWEEP_PIXEL_CYCLES - 1)
       fail($sformatf("frame %0d: ANGLE_CYCLES %0d is shorter than the %0d cycles of 8,192 pixels",
                      frame, angle_cycles, SWEEP_PIXEL_CYCLES));
