@@ -349,7 +349,7 @@ march, ``wide_fan_refracted``  36,812   34,262   unit bench, limit 35,700
 march, ``ridge_refracted``     29,243   26,935   unit bench, no write after done
 march, every ray 64 steps      28,586   27,355   unit bench, deep profile
 march, steep profile           31,245   30,045   unit bench
-turnaround, ``long_march``     38,371   35,672   testbench, limit 40,000
+turnaround, ``long_march``     38,371   35,672   testbench, limits 37,263 and 40,000
 turnaround, workload           34,452   31,718   testbench, ``FIGURE turnaround_cycles``
 ============================== ======== ======== ====================================
 

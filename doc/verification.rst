@@ -93,8 +93,9 @@ samples                         no firing while a record is being sent
                                 flags set exactly when a run provokes them and cleared by a
                                 write of one; completed-frame count equal to the frames streamed
                                 since the last core reset
-figures                         ``TURNAROUND`` within the bounds that the port timing gives,
-                                ``ANGLE_CYCLES`` at least the 16,383 cycles of 8,192 pixels
+figures                         ``TURNAROUND`` within the bounds that the port timing gives and
+                                at most 37,263 cycles, ``ANGLE_CYCLES`` at least the 16,383
+                                cycles of 8,192 pixels
 =============================== ================================================================
 
 The port timing bounds the turnaround from both sides. Angle 0 is requested
@@ -103,6 +104,13 @@ so ``TURNAROUND`` is at least the time from the request of angle 0 to the end
 of its record. Angle 1 is requested only after the last read of angle 0, which
 follows the last read of angle 10, so ``TURNAROUND`` is at most the time from
 the end of the record of angle 10 to the request of angle 1.
+
+The specification's cycle budget also bounds it from above. It gives the
+turnaround as the march, 25,600 to 35,011 cycles, plus 2,252 cycles for the
+tracker and the drains, so no frame may report more than 37,263. The upper end
+of the march is the slowest that a search over scenes found, not a derived
+bound. A frame over it is either a slower march than the search found, which
+the budget would have to take up, or a fault that slows the march.
 
 A run passes when its last line is ``BENCH PASS``. Any error is printed with
 its time, the first eight word mismatches of a run with frame, line and word,
@@ -252,8 +260,8 @@ an aborted shot's leftover samples                     ``late_delays``, ``resets
                                                        resets in mid-record)
 a configuration write during a frame                   ``config_change``; ``workload`` (weight)
 20, ``sample_valid`` never low after an arming         ``stuck_valid``
-17 and 22, the ray march longer than its budget        ``long_march``, held to 40,000 cycles of
-                                                       turnaround
+17 and 22, the ray march longer than its budget        ``long_march``, held to 37,263 cycles of
+                                                       turnaround (every run is)
 ====================================================== ===========================================
 
 Findings 4 and 10 to 12 concern area, floorplan and timing, not function.
@@ -311,6 +319,12 @@ run                                          time      result
                                                        next frame
 ============================================ ========= ============================================
 
+On commit a1736aa, which adds the turnaround's upper bound of 37,263 cycles,
+the ten runs pass again with the figures and turnaround readings above
+(``signoff run signoff/imaging_engine.toml --only design,bench -j 6 --out
+build/bench_3``), in 48.7 s of simulation. The runs simulate the same time as
+before, and long_march, at 35,672, comes closest to the bound.
+
 The turnaround grew from 24,711 to 35,758 cycles with the ray marcher's
 shared refraction engine and was 34,452 cycles on 54d9e6b. With the record
 queue and the overlapped node interpolator it is 31,718 on the workload,
@@ -355,7 +369,11 @@ ray lane that treats two rays at one X as an exact hit (1,704 of 2,048 words
 differ), and on a reset synchronizer whose second stage has no reset
 (``shot_req`` still high with the clocks stopped). The reset run fails on a
 reset synchronizer with its test-mode selection inverted (8 edges in test
-mode against 6 in functional mode).
+mode against 6 in functional mode). The turnaround's upper bound fails the
+long_march run on a copy of the RTL in which element rays in stage B take the
+refraction unit's long beat (top mutant 4): ``TURNAROUND`` reads 37,448
+against 35,672. Eight other runs on that copy read 1,402 to 1,664 cycles more
+than on the RTL and stay under the bound. The reset run was not tried on it.
 
 Mutant check
 ------------
@@ -373,13 +391,15 @@ imaging_engine  23 of 30       18 of 20       bench of 5cb22ce
 imaging_engine  24 of 30       18 of 20       commit 9e217da (RTL with the new surface rule)
 imaging_engine  25 of 30       18 of 20       commit 54d9e6b
 imaging_engine  24 of 30       18 of 20       commit 046d7f5 (ray marcher with the record queue)
+imaging_engine  25 of 30       18 of 20       commit a1736aa (turnaround held to 37,263 cycles)
 beam_partition  22 of 30       9 of 20        RTL of 521b675, bench before this change
 beam_partition  22 of 30       9 of 20        bench of 5cb22ce
 beam_partition  25 of 30       16 of 20       with the partition bench of 5b26dd4
 beam_partition  26 of 30       17 of 20       with the partition bench of b768876
 =============== ============== ============== ==========================================
 
-The top still misses its bar of 26 of 30, by one. Its last two rows come from
+The top still misses its bar of 26 of 30, by one. The rows of 54d9e6b and
+046d7f5 come from
 ``signoff run signoff/imaging_engine.toml --only mutants -j 6`` on clean
 checkouts of those commits, in 10.2 and 8.7 minutes. With the new surface rule the
 draw changed in a few mutants of the deposition, all caught, and the survivors
@@ -393,6 +413,41 @@ ten runs there instead of being proved equivalent, so that check gives 24 of
 98.3% of branches (928 of 944), and the mutant check took 11.5 minutes. The earlier top
 checks took 6.7 and 5.8 minutes at six jobs, and the partition's 3.6 minutes
 with its own bench.
+
+The row of a1736aa comes from ``signoff run signoff/imaging_engine.toml --only
+mutants -j 6 --out build/mut_2`` on the working tree of that commit with
+nothing uncommitted, in 8.9 minutes (530 s for the check). Its RTL is that of
+046d7f5 and its bench differs only by the turnaround's upper bound, so the
+draw is the same. The bound catches top 4 in the long_march run, where that
+mutant reads more than 37,263 cycles. The check proved two drawn mutants
+equivalent and replaced them. Control logic stays at 18 of 20, with tops 93
+and 97 left. Coverage was not run on that commit.
+
+We also tried to catch tops 1, 15, 16 and 21 with checks that read registers
+inside the design (commit 44b1565). In that build the stuck_valid run placed a
+sample reset in the record of angle 8 while every partition's word toggle read
+1 at the core end, and stopped the clocks for all three resets while the
+tracker streamed and angle 0 waited for its acknowledge. The crossing
+registers of each capture, and after the second step the tracker's registers,
+had to read their reset values before any clock edge. Every refraction beat
+had to last 16 or 18 slots as its stage registers gave, and the four
+partitions' ``acq_ready``, ``acq_done``, ``acq_fault`` and ``psum_valid`` had
+to agree in every cycle. The sign-off configuration gave this build, with
+``WHITE_BOX`` defined, as a second bench, since its design check rejects a
+bench that reaches inside the design. Built by hand with the simulator outside
+the sign-off command, the white-box run passed on the RTL in all ten tests,
+and with seeds 2 to 7 in stuck_valid, and it failed on hand-made copies of the
+RTL for each mutant: ``u_toggle.stage2`` still 1 in all four partitions after the sample
+reset (top 15, made in every partition), ``u_tracker.fits`` at 3 (top 16) and
+``u_fir.envelope_valid`` at 1 (top 21) after the resets with the clocks
+stopped, ``acq_done`` reading 0001 from the first cycle after the first reset
+(top 1), and slot 16 in a beat of 16 slots (top 4). The sign-off's mutant
+check, however, builds every bench against one flattened netlist of the
+mutated RTL whose internal nets carry generated names, so the white-box build
+did not compile there (``build/mut_1``: "Can't find definition of 'g_part' in
+dotted scope") and the check ended with an error. No check that reads inside
+the design can count towards the bar, and the white-box build was taken out
+again (commit dbcd8ff).
 
 The partition now meets both bars. Its last row comes from
 ``signoff run signoff/beam_partition.toml --only design,bench,coverage,mutants
@@ -413,14 +468,24 @@ the same record taken before the reset. The first placement of the step, before
 the arming of the slow shot, also missed it, since the sample reset of that
 step cleared the capture.
 
+Top 4, element rays that take the refraction unit's long beat, is caught by
+the long_march run since a1736aa, both in the mutant check and on the
+hand-made copy above. Its march grows by about 1,400 to 1,800 cycles in each
+of the nine runs tried, and only long_march, the slowest case, then exceeds
+37,263.
+
 The survivors that are left, with the reason for each. The reasons come from
-reading the RTL against the documents. Every top survivor passed all runs
-in the mutant check itself (nine on 54d9e6b, ten on 046d7f5); beyond that
-the top's reasons were not checked by simulation, except for top 97 as noted below. Each partition survivor was also made by hand in a copy of the RTL
-outside the repository, and every partition run passes with it, from a zero,
-an all-ones and a random start. "Masked" means that
-the sequencer waits for all four partitions, so a capture in ``g_part[0]``
-that is ready or done early changes nothing while the other three are right.
+reading the RTL against the documents. Every top survivor passed all runs in
+the mutant check itself (nine on 54d9e6b, ten on 046d7f5 and a1736aa). The
+white-box run above showed on hand-made copies that tops 15, 16 and 21 keep
+their values through a reset with the clocks stopped and that top 1 puts
+partition 0 out of step, where the ports show nothing. Beyond that the top's
+reasons were not checked by simulation, except for top 97 as noted below. Each
+partition survivor was also made by hand in a copy of the RTL outside the
+repository, and every partition run passes with it, from a zero, an all-ones
+and a random start. "Masked" means that the sequencer waits for all four
+partitions, so a capture in ``g_part[0]`` that is ready or done early changes
+nothing while the other three are right.
 
 =========== ================================================ ==========================================
 mutant      change                                           reason it survives
@@ -438,27 +503,36 @@ top 3       ``odd3`` stuck low in a lane of partition 2      The pair sum is sti
                                                              the compound unit adds it only with
                                                              ``psum_valid``. The sign-off command
                                                              proved it equivalent on 54d9e6b.
-top 4       element rays take the refraction unit's long     Results are unchanged and only the march
-            beat                                             slows, by at most two cycles an element
-                                                             ray. The documents give measured march
-                                                             figures, not a bound that the bench could
-                                                             hold it to, and the turnaround still meets
-                                                             its 40,000 cycle limit (31,718 on the
-                                                             workload and 35,672 on long_march, on
-                                                             046d7f5).
-top 15,     a synchronizer stage or a valid bit that is      The register's input is cleared by the same
-top 21,     never reset                                      reset, and every reset of its domain comes
-part 8                                                       through a synchronizer that holds the domain
-                                                             in reset for two edges after the release,
-                                                             even when the reset fell and rose with the
-                                                             clocks stopped. The register so takes its
-                                                             reset value before the domain runs. Only
-                                                             test mode releases at once, and frames are
-                                                             not defined there.
+top 15,     a synchronizer stage or a valid bit that is      With the clocks stopped such a register
+top 21,     never reset                                      keeps its value while the reset is
+part 8                                                       asserted, where a reset register clears at
+                                                             once. The clocks must then run for the
+                                                             reset's minimum length, and the register
+                                                             takes its input's reset value, which the
+                                                             same reset clears, at the first edge.
+                                                             Every reset of its domain comes through a
+                                                             synchronizer that holds the domain in
+                                                             reset for two edges after the release, so
+                                                             the register reads its reset value before
+                                                             the domain runs. Only test mode releases
+                                                             at once, and frames are not defined there.
+top 15      (sample reset alone)                             A sample reset leaves the core domain
+                                                             running, so as we read the RTL the unreset
+                                                             stage can show the core end one false word
+                                                             in the first core cycle after the reset
+                                                             falls, and a write into the RF buffer.
+                                                             That needs an armed capture, which the
+                                                             same reset ends with a sample fault, and
+                                                             the frame is fired again from angle 8,
+                                                             whose records write every RF word again
+                                                             before a sweep reads it.
 top 16      the tracker's fit count is never reset           It is cleared when the tracker starts and
                                                              read only after that. A second frame with
                                                              other data (workload) does not show it
-                                                             either, since each start clears it.
+                                                             either, since each start clears it. It
+                                                             also keeps its count through a reset, with
+                                                             the clocks stopped or running, for the
+                                                             same reason unseen.
 part 2      ``test_mode`` selection of the capture's cross   In test mode the core end of the crossings
             reset                                            then leaves reset two core cycles after
                                                              the ports. Both ends are cleared by the
@@ -614,15 +688,25 @@ Gaps
   machine was slower: in the same hour the steep run took 6.1 s built from
   either commit's RTL, against 2.4 s at the first measurement. The ten runs
   simulate 29.7 ms together against 28.2 ms for the nine, which at the first
-  measurement's speed would be about 38 s, an estimate only.
+  measurement's speed would be about 38 s, an estimate only. On a1736aa they
+  took 48.7 s, and the bench of 4d51255, which simulates the same time, took
+  53 s and 38.4 s in two runs of the same hour, so the machine's load still
+  sets the figure.
 - Only one seed is run for each test. The test-mode latency check was also
   run with seeds 2 to 5 outside the sign-off command and gave 8 and 6 edges
   each time.
 - No frame is run in test mode, since frames are not defined there.
-- The top's mutant check stays one short of its bar of 26 of 30. The five
-  survivors of the "all" draw have no consequence at the ports that the
-  documents allow (see the mutant check above), and top 4 would show only
-  against a bound on the march that the documents do not give.
+- The top's mutant check stays one short of its bar of 26 of 30, at 25. Of the
+  five survivors of the "all" draw, top 3 changes ``psum_data`` only between
+  beats and was proved equivalent on 54d9e6b, and tops 1, 15, 16 and 21 have
+  no consequence at the ports that the documents allow. They show only inside
+  the design, where the mutant check's flattened netlist lets no check look
+  (see the mutant check above).
+- Top 4 is caught by a bound that rests on the slowest march that a search
+  found, not on a derived one, and only in one run (long_march), by 185
+  cycles. A case whose march exceeds 35,011 cycles, though it meets the
+  requirement's 40,000, would fail its run. That is intended, since the
+  budget's basis would then be wrong.
 - A sample reset with the core clock stopped is not run. The core end of the
   capture would not see it, so its outcome is not the one that the interface
   document gives, and the rule that the clocks run for a reset's minimum
