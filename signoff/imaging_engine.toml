@@ -5,10 +5,13 @@ design = "designs/imaging_engine.json"
 # placed partition.
 [vars]
 partition_views = "build/beam_partition/views"
+# The routed top's DEF; the sizing stage on sign-off's parasitics points
+# this at the layout before it.
+routed_def = "build/imaging_engine/6_final.def"
 
 [files]
 synth = "build/imaging_engine/1_synth.v"
-def = "build/imaging_engine/6_final.def"
+def = "$routed_def"
 gds = "build/imaging_engine/6_final.gds"
 
 [[macro]]

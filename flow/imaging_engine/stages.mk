@@ -17,7 +17,7 @@ build/imaging_engine/3_1_scan_chains.odb: build/imaging_engine/stamps/scan_chain
 LIBERTY_FAST_imaging_engine := $(LIB_FAST) $(SRAM_LIB_FAST) build/beam_partition/views/beam_partition_fast.lib
 LIBERTY_SLOW_imaging_engine := $(LIBERTY_imaging_engine)
 LIBERTY_TYPICAL_imaging_engine := $(LIB_TYPICAL) $(SRAM_LIB_TYPICAL) build/beam_partition/views/beam_partition_typical.lib
-ROUTED_imaging_engine := build/imaging_engine/5_5_top_eco.odb
+ROUTED_imaging_engine := build/imaging_engine/5_6_sizing.odb
 GDS_imaging_engine := $(GDS_beam_partition) build/beam_partition/6_final.gds
 CLOCK_TREE_SCRIPT_imaging_engine := flow/top_clock_tree.tcl
 GLOBAL_ROUTE_SCRIPT_imaging_engine := flow/top_global_route.tcl
@@ -68,6 +68,39 @@ build/imaging_engine/stamps/top_eco: FORCE build/imaging_engine/5_4_eco.odb $(im
 	@flow/stamp.sh $@ "$(imaging_engine_routed_settings) $(PORT_HOLD_MARGIN_imaging_engine) $(PARTITION_HOLD_MARGIN_imaging_engine) $(SKEW_SLACK_imaging_engine) $(SKEW_STEP_imaging_engine) $(SKEW_ROOM_imaging_engine)" build/imaging_engine/5_4_eco.odb $(imaging_engine_views) $(OPEN) flow/top_eco.tcl
 build/imaging_engine/5_5_top_eco.odb: build/imaging_engine/stamps/top_eco
 	$(imaging_engine_routed_env) PORT_HOLD_MARGIN=$(PORT_HOLD_MARGIN_imaging_engine) PARTITION_HOLD_MARGIN=$(PARTITION_HOLD_MARGIN_imaging_engine) SKEW_SLACK=$(SKEW_SLACK_imaging_engine) SKEW_STEP=$(SKEW_STEP_imaging_engine) SKEW_ROOM=$(SKEW_ROOM_imaging_engine) ROUTED_SPEF=build/imaging_engine/5_4_eco.routed.spef STAGE_INPUT=build/imaging_engine/5_4_eco.odb STAGE_OUTPUT=build/imaging_engine/5_5_top_eco $(PNR) -log build/imaging_engine/5_5_top_eco.log flow/top_eco.tcl
+
+# SIZING ON SIGN-OFF'S PARASITICS
+# The router's timer reads the top's last setup path and one long net up to
+# 0.18 ns better than sign-off does. Sign-off extracts the parasitics of the
+# layout after the top's ECO (its parasitics check alone, on that layout's
+# DEF), the open timer that sign-off runs chooses larger sizes on them in
+# end-of-life mode at the slow corner, until setup reaches SIZING_SETUP and
+# every load's transition stays under SIZING_SLEW, and the router applies
+# them on the routed database.
+SIZING_SETUP_imaging_engine := 0.08
+SIZING_SLEW_imaging_engine := 0.95
+SIZING_MAX_CHANGES_imaging_engine := 40
+SIZING_DIR := build/imaging_engine/sizing
+SIZING_SPEF := $(SIZING_DIR)/signoff/parasitics/slow_1p08V_125C.spef
+build/imaging_engine/stamps/sizing_parasitics: FORCE build/imaging_engine/5_5_top_eco.odb $(imaging_engine_views)
+	@flow/stamp.sh $@ "$(imaging_engine_routed_settings)" build/imaging_engine/5_5_top_eco.def $(imaging_engine_views) signoff/imaging_engine.toml
+$(SIZING_SPEF): build/imaging_engine/stamps/sizing_parasitics
+	@mkdir -p $(SIZING_DIR)
+	signoff run signoff/imaging_engine.toml --only parasitics -j $(THREADS) -D routed_def=build/imaging_engine/5_5_top_eco.def \
+	    --out $(SIZING_DIR)/signoff > $(SIZING_DIR)/signoff.log 2>&1 || (tail -20 $(SIZING_DIR)/signoff.log; exit 1)
+	@grep -q '^PASS  parasitics' $(SIZING_DIR)/signoff.log || (tail -20 $(SIZING_DIR)/signoff.log; exit 1)
+	@test -s $@
+$(SIZING_DIR)/changes.txt: $(SIZING_SPEF) flow/signoff_sizing.tcl constraints/imaging_engine.sdc $(GRADE)
+	LEF="$(LEF_imaging_engine)" LIBERTY="$(LIBERTY_SLOW_imaging_engine)" STAGE_INPUT=build/imaging_engine/5_5_top_eco.def \
+	    SDC=constraints/imaging_engine.sdc SPEF=$(SIZING_SPEF) SIGNOFF_MODE=eol SIGNOFF_ROLE=slow \
+	    SETUP_TARGET=$(SIZING_SETUP_imaging_engine) SLEW_TARGET=$(SIZING_SLEW_imaging_engine) MAX_CHANGES=$(SIZING_MAX_CHANGES_imaging_engine) \
+	    CHANGES=$@.new openroad -no_splash -exit flow/signoff_sizing.tcl > $(SIZING_DIR)/sizing.log 2>&1 || (tail -20 $(SIZING_DIR)/sizing.log; exit 1)
+	@grep '^sizing:' $(SIZING_DIR)/sizing.log
+	mv $@.new $@
+build/imaging_engine/stamps/sizing: FORCE $(SIZING_DIR)/changes.txt build/imaging_engine/5_5_top_eco.odb $(imaging_engine_views)
+	@flow/stamp.sh $@ "$(imaging_engine_routed_settings)" $(SIZING_DIR)/changes.txt build/imaging_engine/5_5_top_eco.odb $(imaging_engine_views) $(OPEN) flow/sizing_eco.tcl
+build/imaging_engine/5_6_sizing.odb: build/imaging_engine/stamps/sizing
+	$(imaging_engine_routed_env) CHANGES=$(SIZING_DIR)/changes.txt STAGE_INPUT=build/imaging_engine/5_5_top_eco.odb STAGE_OUTPUT=build/imaging_engine/5_6_sizing $(PNR) -log build/imaging_engine/5_6_sizing.log flow/sizing_eco.tcl
 
 # The merged layout holds the partitions' own.
 build/imaging_engine/6_final.gds: build/beam_partition/6_final.gds
