@@ -321,7 +321,13 @@ Metal5, the layer of the trunk that leaves them.
 Power grid
 ~~~~~~~~~~
 
-- Metal1 rails, stacked up to TopMetal1 stripes 2.2 wide at a pitch of 49.2.
+- Metal1 rails, stacked up to TopMetal1 stripes 2.2 wide at a pitch of 36.9.
+  At the partition's pitch of 49.2 our own drop analysis read 2.39% on
+  ``VSS`` in the dense logic west of the memory column, against the top's
+  share of 2.0%. The rails carry most of that drop, so the stripes are
+  denser here; 36.9 reads 1.84%, and denser pitches cost global routing more
+  than they gain (run record "Top sizing on sign-off's parasitics, trunk
+  stubs and grid pitch").
 - TopMetal2 stripes, horizontal, 4.0 wide at a pitch of 60 for each net,
   over the whole die and out to its east and west edges, where the top is
   fed. Over the partitions they join the partitions' TopMetal1 pins.

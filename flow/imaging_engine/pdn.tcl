@@ -13,9 +13,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Cell rails on Metal1 climb to vertical TopMetal1 stripes, which horizontal
 # TopMetal2 stripes cross. TopMetal2 also runs over the partitions, and on
 # to the die edge at both ends, where the top is fed.
+# TopMetal1 is denser than in the partition, since the top's rails carried
+# too much drop to the stripes at 49.2 in its dense logic.
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 49.2 -offset 20.0
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 36.9 -offset 20.0
 add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch 60.0 -offset 30.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
