@@ -113,6 +113,21 @@ if {$sdc_mode eq "shift"} {
     set_input_delay {*}$core 0.0 $reset_ports
     # asynchronous reset ports: bounded
     set_max_delay 8.0 -ignore_clock_latency -from $reset_ports
+    # A partition's timing view takes the partition's own clock latency out
+    # of its reset pins' arcs, which a bound without clock latency does not
+    # credit: flat over both levels the path from rst_core_n to a partition's
+    # reset synchronizer read 1.0 ns longer at end of life than through the
+    # view. Where the partitions are timed by their views, their reset pins
+    # therefore keep 1.2 ns less of the bound.
+    set partition_resets {}
+    foreach partition [get_cells -quiet -filter "ref_name == beam_partition"] {
+        if {[get_property $partition is_hierarchical]} continue
+        lappend partition_resets {*}[get_pins -quiet [get_full_name $partition]/rst_*_n]
+    }
+    if {[llength $partition_resets]} {
+        # asynchronous reset ports into the partitions' views: bounded tighter
+        set_max_delay 6.8 -ignore_clock_latency -from $reset_ports -to $partition_resets
+    }
     # asynchronous reset ports: no hold check
     set_false_path -hold -from $reset_ports
 }
