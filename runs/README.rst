@@ -10,7 +10,8 @@ final density overflow. From run 11 on the partition is routed, and from
 run 21 the top, and WNS, TNS and hold are the sign-off's worst over every
 mode and corner on its own extraction, overflow is that of global routing,
 and DRC counts the router's violations. Runs 30 and 31 give the flow's own
-end-of-life slack on its own extraction, and runs 32 to 35 sign-off's.
+end-of-life slack on its own extraction, and runs 32 to 39 sign-off's (runs
+37 to 39 from its slack and electrical checks alone).
 
 ===== ============== ======================================= ============ ========= ========== ====== =========== ===== ============= ===========================
 run   level          change                                  stage        WNS (ns)  TNS (ns)   hold   overflow    DRC   cell area     record
@@ -87,6 +88,14 @@ run   level          change                                  stage        WNS (n
                      full sign-off                                                                                                    RTL
 35    beam_partition layout unchanged; full sign-off         routed, ECO  +0.113    0          +0.072 0           0     228,711       Top closure on the final
                      with --record                                                                                                    RTL
+36    imaging_engine clean clone of 4d51255, make signoff;   routed, ECO  -0.029    -0.04      +0.086 32          0     1,133,900     Top sizing on sign-off's
+                     same layout as run 34                                                                                            parasitics
+37    imaging_engine sizing on sign-off's parasitics, trunk  routed,      +0.093    0          +0.086 32          0     not recorded  Top sizing on sign-off's
+                     stubs widened                           sizing                                                                   parasitics
+38    imaging_engine TopMetal1 pitch 36.9 in the top         routed,      +0.122    0          +0.063 147         0     not recorded  Top sizing on sign-off's
+                                                             sizing                                                                   parasitics
+39    imaging_engine reset ports bounded to 6.8 ns into the  routed,      +0.092    0          +0.047 63          0     not recorded  Top sizing on sign-off's
+                     partitions' reset pins                  sizing                                                                   parasitics
 ===== ============== ======================================= ============ ========= ========== ====== =========== ===== ============= ===========================
 
 WNS and TNS are the worst over all path groups of the level. Cell area is the
