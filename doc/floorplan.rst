@@ -509,13 +509,13 @@ location after global placement, as each level's own section describes.
 Planned size
 ------------
 
-.. figures from python3 flow/cell_counts.py (make runs) on the final layouts of commit 0102421
+.. figures from python3 flow/cell_counts.py (make runs) on the layouts of the release run of commit fe577a5
 
 The requirements estimate about 68,000 placed instances for the whole block,
 about 13,000 cells for each partition and 16,000 for the top's own logic.
 The design as built is about 80% larger at the least number of ray-marcher
 lanes that the requirements accept (``RAY_LANES`` = 4), so we plan with the
-sizes counted on the final layouts of commit 0102421. Counts are standard
+sizes counted on the layouts of the release run (commit fe577a5). Counts are standard
 cells, without fill, decap cells and macros. The routed counts include the
 clock trees, repair, hold and antenna cells.
 
@@ -523,38 +523,38 @@ clock trees, repair, hold and antenna cells.
 level               synthesized  routed       copies routed, all copies
 =================== ============ ============ ====== ======================
 ``beam_partition``  10,042       14,698       4      58,792
-``imaging_engine``  40,364       64,390       1      64,390
-block               80,532                           123,182 and 18 SRAMs
+``imaging_engine``  40,576       66,402       1      66,402
+block               80,744                           125,194 and 18 SRAMs
 =================== ============ ============ ====== ======================
 
 The partition is near its estimate. The gap lies in the top's own logic, for
 two reasons:
 
-- The ray marcher takes 24,545 of the top's 40,364 synthesized cells. It
+- The ray marcher takes 24,548 of the top's 40,576 synthesized cells. It
   computes at the specification's widths (positions of 26 bits, times of 30
   bits, 28-bit divisions) in four lanes with one shared refraction unit and a
-  record queue of two entries a lane. The tracker follows with 5,632,
-  compounding with 3,507 and the register port with 2,143. A cell counts
+  record queue of two entries a lane. The tracker follows with 5,834,
+  compounding with 3,505 and the register port with 2,136. A cell counts
   with the unit whose registers or memories its outputs reach through logic
-  alone, and 376 that reach more than one unit are counted apart.
-- From synthesis to the routed database the top grows by 24,026 cells (60%)
+  alone, and 354 that reach more than one unit are counted apart.
+- From synthesis to the routed database the top grows by 25,826 cells (64%)
   and the partition by 4,656 (46%), mostly in hold and repair buffers:
 
 =================================== ================== ==================
 cells added after synthesis         ``beam_partition`` ``imaging_engine``
 =================================== ================== ==================
-hold buffers and delay cells        456                10,203
-repair buffers                      3,695              6,863
-clock tree                          414                2,849
-logic remapped by repair            127                2,735
-scan enable tree and scan outputs   2                  2,277
+hold buffers and delay cells        456                11,922
+repair buffers                      3,695              6,652
+clock tree                          414                3,018
+logic remapped by repair            127                3,237
+scan enable tree and scan outputs   2                  2,283
 antenna diodes                      109                778
-repeaters on long routed nets       0                  453
+repeaters on long routed nets       0                  458
 lockup latches and their ties       4                  4
 =================================== ================== ==================
 
 Repair also removes or replaces synthesized cells, so the rows add up to
-more than the growth: 9,891 of the partition's synthesized cells and 38,228
+more than the growth: 9,891 of the partition's synthesized cells and 38,050
 of the top's remain in the routed databases. The added cells are known by
 the names that the flow's steps give them. The run record "Ray-marcher lanes
 and the cell count" measured about 5,500 synthesized cells for each further

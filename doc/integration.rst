@@ -7,13 +7,12 @@ nothing inside it is placed, routed or timed at the chip level beyond its
 pins. The chip connects the pins on three edges, feeds the supply at the east
 and west edges on TopMetal2, and routes nothing over the block.
 
-Figures below come from the layouts of commit 9a6989d and the sign-off runs
-on them, unless a paragraph names another run. The views were written from
-the same layouts by ``make handoff``. The outline and the scan chains are
-those of the final layouts of commit 0102421, and the other figures are
-refreshed from the whole runs on those layouts.
+Figures below come from the release run, ``make signoff`` on a clean clone
+of commit fe577a5 (run record "Release 1.0"): the layouts it built, the
+views that its ``make handoff`` wrote, the sign-off command's whole runs on
+both levels and the project's own checks that followed.
 
-.. figures from the final layouts of commit 9a6989d
+.. figures from the release run of commit fe577a5
 
 Hand-off files
 --------------
@@ -51,9 +50,9 @@ file                        made by                                          use
 =========================== ================================================ ================================================
 
 - The final stage extracts one RC corner, at nominal capacitance, so one
-  parasitics file serves all three corners. Sign-off reads the same
-  extraction and scales the capacitance by 1.12 at the slow corner and by
-  0.88 at the fast one. The chip should time the netlists with the same
+  parasitics file serves all three corners. Sign-off extracts the layout
+  again with the same rules and scales the capacitance by 1.12 at the slow
+  corner and by 0.88 at the fast one. The chip should time the netlists with the same
   scale. The Liberty views were written at nominal capacitance.
 - The top's parasitics cover its own nets. Each copy of the partition takes
   ``beam_partition.spef`` under its instance name (``g_part[0].u_part`` to
@@ -103,16 +102,16 @@ The three clocks are asynchronous to one another, and the block assumes no
 phase between them. Each enters on its own edge and is buffered inside the
 block, so the chip drives each pin with a single clock net.
 
-.. figures from make handoff on the layouts of commit 9a6989d
+.. figures from the views of the release run of commit fe577a5
 
 =============== ========== ========= ===================== ===================== =====================
 clock           pin        period    insertion, slow       insertion, typical    insertion, fast
 =============== ========== ========= ===================== ===================== =====================
-``clk_core``    east,      8.333 ns  2.23 to 2.56 ns       1.43 to 1.65 ns       0.97 to 1.12 ns
+``clk_core``    east,      8.333 ns  2.53 to 2.87 ns       1.62 to 1.85 ns       1.11 to 1.27 ns
                 Metal5
-``clk_sample``  west,      25 ns     0.99 to 1.05 ns       0.63 to 0.68 ns       0.43 to 0.46 ns
+``clk_sample``  west,      25 ns     0.99 to 1.05 ns       0.64 to 0.68 ns       0.43 to 0.46 ns
                 Metal5
-``clk_reg``     north,     40 ns     2.53 to 2.54 ns       1.61 ns               1.11 to 1.12 ns
+``clk_reg``     north,     40 ns     2.77 to 2.78 ns       1.76 ns               1.22 ns
                 Metal2
 =============== ========== ========= ===================== ===================== =====================
 
@@ -120,9 +119,9 @@ The insertion delays are the clock tree arcs (shortest and longest) of the
 block's Liberty view at each corner, for a rising edge with a 0.1 ns
 transition at the pin. They grow by about 0.3 ns at the slow corner as the
 transition at the pin grows to 1 ns. Flat over both levels, on sign-off's
-parasitics and without derates, ``clk_core`` reaches its 13,168 register and
-memory clock pins between 2.399 and 2.775 ns at the slow corner and between
-1.020 and 1.249 ns at the fast one (``make checks-timing``, see "Timing
+parasitics and without derates, ``clk_core`` reaches its 13,798 register,
+latch and memory clock pins between 2.696 and 3.071 ns at the slow corner
+and between 1.158 and 1.413 ns at the fast one (``make checks-timing``, see "Timing
 views").
 
 The chip's own trunk to ``clk_core`` and ``clk_sample`` must follow the
@@ -165,9 +164,9 @@ Each budget is the share of the period that lies outside the block. An input
 budget is the latest arrival at the pin after the clock edge, and an output
 budget is the time that the pin's path needs outside before the next edge.
 Both count from the clock edge as the block's registers see it, at their mean
-insertion delay (2.59 ns for ``clk_core`` at the slow corner in ``func``, 2.68
-ns in ``eol``, 1.68 ns typical and 1.16 ns fast; 2.57 ns for ``clk_reg`` at
-the slow corner, from the top's sign-off run). The minimum delay of every
+insertion delay (2.93 ns for ``clk_core`` at the slow corner in ``func``, 3.02
+ns in ``eol``, 1.90 ns typical and 1.33 ns fast; 2.85 ns for ``clk_reg`` at
+the slow corner, from the top's sign-off run in the release run). The minimum delay of every
 port is 0. The block was closed to these budgets:
 
 =========================================================== ============== =============== ==========
@@ -217,11 +216,9 @@ Rules for the surroundings
 - The ADC deserializer must raise ``sample_valid`` with the first sample after
   firing, hold it for at least 1,024 samples, and drop it for at least one
   sample period before the next firing. The engine requests a shot only once
-  every capture has seen ``sample_valid`` low. From commit 3c68c11 on, a
-  deserializer that never drops it makes each frame end after 4,096 core
-  cycles with ``STATUS.arm_timeout``. The final layouts of commit 0102421
-  hold that change. The layouts of commit 9a6989d do not, and there such a
-  deserializer stalls the frame.
+  every capture has seen ``sample_valid`` low. A deserializer that never
+  drops it makes each frame end after 4,096 core cycles with
+  ``STATUS.arm_timeout``.
 - The frame memory may hold ``line_ready`` low for any time. A frame's lines are
   sent in order, and the next frame's image is not started until the last word
   has left.
@@ -242,7 +239,7 @@ every clock gate and takes the raw reset ports to the registers. Chains
 ``2p`` and ``2p+1`` run through partition copy ``g_part[p].u_part``; copy 0
 is the northern one.
 
-.. chain figures from the chain listings of the final layouts of commit 0102421
+.. chain figures from the chain listings of the release run of commit fe577a5
 
 ================ ============================== ============ =============================== =================
 chains           ports                          flops        clocks                          lockup latches
@@ -251,7 +248,7 @@ chains           ports                          flops        clocks             
                  the chain                                   ``clk_sample``                  235 and 687
 1, 3, 5, 7       the same                       927 each     ``clk_core``                    none
 8                ``scan_in[8]``,                2,128        2,043 ``clk_core``, 85          2, after flops
-                 ``scan_out[8]``                             ``clk_reg``                     440 and 525
+                 ``scan_out[8]``                             ``clk_reg``                     453 and 538
 9, 10, 11        the same                       2,040 each   ``clk_core``                    none
 ================ ============================== ============ =============================== =================
 
@@ -259,9 +256,8 @@ The longest chain, 2,128 flops, sets the shift length. The lengths and the
 order come from the stitching steps' listings (``build/LEVEL/scan_chains.tsv``).
 The project's scan flush check shifted a pattern through all twelve chains of
 the block's final netlists in the simulator; each came out after exactly its
-listed length, with every flop in its listed place (``make checks-scan``, on
-the layouts of commit 9a6989d, whose top chains held 1,971 and 1,883 flops).
-Its result on the final layouts is not given here.
+listed length, with every flop in its listed place (``make checks-scan`` in
+the release run).
 
 Power
 -----
@@ -280,30 +276,33 @@ The specification allows 3% of static drop per rail through both levels,
 1.0% in the partition and 2.0% in the top, measured from ideal supplies at
 the feed points:
 
-.. figures from the top's sign-off run and make checks-power, on the layouts of commit 9a6989d
+.. figures from the sign-off runs and make checks-power in the release run of commit fe577a5
 
 =========================================== ============= ============= ======================
 analysis                                    ``VDD``       ``VSS``       power
 =========================================== ============= ============= ======================
-sign-off, partition                         0.029%        0.028%        12.75 mW, workload
-sign-off, top                               0.22%         0.21%         80.7 mW, workload
-our own, both levels added at the worst     0.902%        1.104%        default activity
+sign-off, partition                         0.030%        0.028%        13.10 mW, workload
+sign-off, top                               0.181%        0.227%        84.95 mW, workload
+our own, top alone                          1.151%        1.721%        default activity
+our own, both levels added at the worst     1.012%        1.216%        default activity
 partition copy (``g_part[2]``)
 =========================================== ============= ============= ======================
 
-The block therefore uses at most 1.10% of the 3% on our own analysis, whose
-default activity draws more power than the workload, and about 0.25% on
+The block therefore uses at most 1.72% of the 3% on our own analysis, whose
+default activity draws more power than the workload, and about 0.26% on
 sign-off's. If the chip holds the whole path from its pads to the cells to
-3%, its own grid up to the strap ends has about 1.9% per rail left. Our own
+3%, its own grid up to the strap ends has about 1.28% per rail left. Our own
 analysis is the project checks document's supply check (``make
-checks-power``), at the typical corner; the top alone reads 1.140% on
-``VDD`` and 1.330% on ``VSS`` there.
+checks-power``), at the typical corner. The top's TopMetal1 stripes lie at a
+pitch of 36.9 um, denser than the partition's 49.2 um, since at 49.2 the
+top alone read 2.389% on ``VSS`` in its dense logic (run record "Top sizing
+on sign-off's parasitics, trunk stubs and grid pitch").
 
-Sign-off puts the block's power on the workload's activity at 80.7 mW
-(typical corner): 51.3 mW in the memories and the partitions, each partition
-counted at the 12.75 mW of its own run, 14.4 mW in the clock network, and
+Sign-off puts the block's power on the workload's activity at 84.95 mW
+(typical corner): 52.67 mW in the memories and the partitions, each partition
+counted at the 13.10 mW of its own run, 16.81 mW in the clock network, and
 0.02 mW of leakage. The activity comes from a simulation without cell
-delays, so glitch power is left out (run record "Top sign-off").
+delays, so glitch power is left out.
 
 Routing and blockages
 ---------------------
@@ -327,32 +326,36 @@ clock arrival that the views round off, is timed only as far as the views
 describe it. The project's flat timing check covers that gap (project checks
 document, "Flat timing"): it links both levels' sign-off netlists, gives each
 of the four copies the partition's parasitics, and times every mode at the
-slow and fast corners with the top's constraints and the grade. Its last run
-passed in every session:
+slow and fast corners with the top's constraints and the grade. In the
+release run it passed in every session:
 
-.. figures from make checks-timing on the layouts of commit 9a6989d with the constraints of commit f255971
+.. figures from make checks in the release run of commit fe577a5
 
 ====== ======== ============== ============= =====================================
 mode   corner   worst setup    worst hold    where
 ====== ======== ============== ============= =====================================
-func   slow     +0.646 ns      +0.306 ns
-func   fast     +2.785 ns      +0.093 ns
-eol    slow     +0.061 ns      +0.237 ns     setup: the metal grid's read into
-                                             ``metal_rdata[21]``
-eol    fast     +2.720 ns      +0.038 ns     hold: a compound bank's address into
-                                             its memory
-shift  slow     +6.471 ns      +0.306 ns
-shift  fast     +7.427 ns      +0.093 ns
+func   slow     +0.680 ns      +0.302 ns
+func   fast     +2.743 ns      +0.113 ns
+eol    slow     +0.091 ns      +0.153 ns     setup: the tracker's slope into its
+                                             divider
+eol    fast     +2.668 ns      +0.047 ns     hold: a scan input of the tracker's
+                                             divider, from a memory's capture
+                                             register
+shift  slow     +6.471 ns      +0.302 ns
+shift  fast     +7.427 ns      +0.113 ns
 ====== ======== ============== ============= =====================================
 
-Its ``clk_core`` skew was 0.376 ns at the slow corner and 0.228 ns at the fast
-one, with an insertion delay of 2.775 ns, against 0.6 ns and 5.1 ns. The
-run used the constraints of commit f255971, which hold ``scan_en`` low in the
-functional modes and bound the shift-mode crossings into data pins without
-hold. The layouts were made with the constraints before that change, whose
-flat misses (``scan_en`` into the partitions' sample flops, -0.599 ns at end
-of life, and shift-mode hold on the partitions' crossings, -1.049 ns) are
-recorded in the run record "Top sign-off".
+Its ``clk_core`` skew was 0.375 ns at the slow corner and 0.255 ns at the fast
+one, with an insertion delay of 3.071 ns, against 0.6 ns and 5.1 ns. The
+check also covers the one place where the views are known to read short:
+a partition's view takes the partition's own clock latency off the arcs of
+its reset pins, which the reset ports' bound without clock latency does not
+credit. Flat, the path from ``rst_core_n`` into a partition's reset
+synchronizers read 1.0 ns longer than through the view, so the top's
+constraints bound the reset ports to 6.8 ns into the partitions' reset pins
+and to 8 ns elsewhere (run record "Top sizing on sign-off's parasitics,
+trunk stubs and grid pitch"). A chip that times the block by its views
+should keep that tighter bound.
 
 End-of-life slack by clock, for each level and flat, is tabled in the run
 record "End-of-life slack" (``make eol-slack``).

@@ -7,16 +7,19 @@ copies of the hardened partition (``beam_partition``) and 18 single-port
 512x64 SRAMs, in IHP SG13G2 at 120 MHz, closed to the product's long-life
 grade.
 
-The RTL and the layouts of both levels are those of commit 0102421. Later
-commits change only documents and the pending list.
+Release 1.0 is commit fe577a5. Its release run, ``make signoff`` on a clean
+clone of that commit with an empty build folder and an empty home folder,
+built both levels from the committed files to GDS with their hand-off views,
+ran the sign-off command's whole run on each level, then the project's own
+checks (run record "Release 1.0"). Later commits change only documents and
+run records.
 
-The whole sign-off runs on these layouts (``signoff run --record``, into
-``build/signoff/<level>``) gave SIGNOFF PASS for ``beam_partition`` and
-SIGNOFF OPEN for ``imaging_engine``, so 1.0 is not signed off at the top.
-``make signoff`` from a clean clone was not run on the release commit.
+The release run gave SIGNOFF PASS for ``beam_partition`` and SIGNOFF OPEN
+for ``imaging_engine``, whose only open check is the mutant check, so 1.0 is
+not signed off at the top. The project's own checks all passed.
 
 Nothing that the flow builds is committed, so the hand-off views come from a
-rebuild of the release commit from a clean checkout by ``make signoff``.
+rebuild of the release commit by ``make signoff`` or ``make handoff``.
 
 Contents
 --------
@@ -46,67 +49,46 @@ Verdict
 ================== ============= ==============================================
 level              verdict       checks
 ================== ============= ==============================================
-``beam_partition`` SIGNOFF PASS  29 passed; setup +0.113 ns, hold +0.072 ns
-``imaging_engine`` SIGNOFF OPEN  27 passed; open: mutants (24 of 30), slack
-                                 (setup -0.029 ns at end of life, slow), electrical
-                                 (one net at 1.118 ns of slew); hold +0.086 ns
+``beam_partition`` SIGNOFF PASS  30 passed; setup +0.113 ns, hold +0.072 ns
+``imaging_engine`` SIGNOFF OPEN  30 passed; open: mutants (25 of 30);
+                                 setup +0.092 ns, hold +0.047 ns
 ================== ============= ==============================================
 
-The project's own checks (``make checks``) pass for utilization, outline and
-channels, the scan flush of all 12 chains and the four-state control
-outputs, and fail for flat timing, the trunk report and the top's drop on
-our own analysis, each with its row below.
+The project's own checks (``make checks``) all pass: flat timing over both
+levels in every mode and corner, utilization, outline and channels, the
+trunk report, the drop of both levels, the scan flush of all 12 chains and
+the four-state control outputs.
 
 Open items
 ----------
 
-Each open check has its row in the pending list (``signoff/pending``):
+One check is open, on its row in the pending list (``signoff/pending``):
 
 ================================================ ========================================================
 pending row                                      item
 ================================================ ========================================================
-``imaging_engine:mutants:all``                   24 of 30 mutants caught at the top, 26 needed (18 of 20
-                                                 in control logic), from the mutant check on commit
-                                                 046d7f5; the survivors and their reasons are in the
-                                                 verification document
-``imaging_engine:electrical:slew/MODE/slow``     one net from a repair buffer into a slew buffer reads
-                                                 1.099 and 1.118 ns against 1.0 ns at the slow corner
-                                                 in the ``func``, ``eol`` and ``shift`` modes, from the
-                                                 top's whole run on the layout of commit 0102421
-``imaging_engine:slack:setup/eol/slow``          -0.029 ns on 3 of 17,594 endpoints (``u_tracker``'s
-                                                 profile into a ray lane's divisor), from the same run
-``checks-timing``                                flat timing over both levels meets every mode and
-                                                 corner but end-of-life slow, where it reads the top's
-                                                 -0.029 ns path above (final layouts, ``make checks``)
-``checks-trunks``                                one 0.07 um piece of the core clock's entry net on
-                                                 Metal5 at 0.20 um, under the trunk width of 0.40 um
-``checks-power``                                 the top's VSS drop reads 2.389% on our own analysis
-                                                 against its share of 2.0%; sign-off's analysis passes
+``imaging_engine:mutants:all``                   25 of 30 mutants caught at the top, 26 needed (18 of 20
+                                                 in control logic), from the release run; the survivors
+                                                 and their reasons are in the verification document
 ================================================ ========================================================
 
-``MODE`` stands for each of the three modes, which have a row each, and the
-corner keys are shortened to ``slow``. The partition has no row left. Its
-bench catches 27 of 30 mutants and 17 of 20 in control logic (``signoff run
-signoff/beam_partition.toml --only mutants`` on commit 54f9ec1), with 99.5%
-of lines and 99.4% of branches covered, and its whole sign-off run on the
-final partition layout gave SIGNOFF PASS.
+The partition has no row. Its bench catches 26 of 30 mutants and
+17 of 20 in control logic in the release run, with 99.5% of
+lines and 99.4% of branches covered.
 
 Also open, outside the pending list:
 
-- The design is larger than planned: 123,182 routed cells and 18 SRAMs
+- The design is larger than planned: 125,194 routed cells and 18 SRAMs
   against the requirements' 68,000 placed instances (floorplan document,
-  "Planned size", counted on the final layouts of commit 0102421).
-- The top's bench takes 60.8 s of simulation for its ten runs on commit
-  046d7f5, against 40 s (verification document, "Gaps").
-- The top's global route ends 32 tracks over on 32 gcell edges after its
-  repair (42 on 40 before it), read from the step's log; detailed routing
+  "Planned size").
+- The top's bench takes 55.7 s of simulation for its ten runs in the
+  release run, against 40 s (verification document, "Gaps").
+- The top's global route ends 63 tracks over on 62 gcell edges after its
+  repair (50 on 45 before it), read from the step's log; detailed routing
   ends with no violation.
 - The end-of-life views hold the grade's derates in their checks, but not in
   their clock-to-output and clock tree arcs (integration notes, "Timing
   views and the flat check").
-- The integration notes still give the figures of the layouts of commit
-  9a6989d where a paragraph says so (scan chains, drop, hand-off views and
-  flat timing). The release run refreshes them.
 
 Rebuilding
 ----------

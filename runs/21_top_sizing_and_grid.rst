@@ -120,6 +120,10 @@ Not checked
 
 - The 32.8 and 24.6 um layouts were judged on the drop and the global route
   alone; sign-off did not run on them.
+- The widened trunk stubs passed sign-off's routing check on the layout
+  with the 49.2 um grid, but its DRC run there was stopped before it ended.
+  The release layout has no stub, so the widening has not been through
+  DRC.
 - The sizing stage takes sign-off's slow-corner parasitics only and times
   the end-of-life mode only; hold at the fast corner and the other modes are
   left to sign-off's run on the result.

@@ -10,7 +10,7 @@ final density overflow. From run 11 on the partition is routed, and from
 run 21 the top, and WNS, TNS and hold are the sign-off's worst over every
 mode and corner on its own extraction, overflow is that of global routing,
 and DRC counts the router's violations. Runs 30 and 31 give the flow's own
-end-of-life slack on its own extraction, and runs 32 to 39 sign-off's (runs
+end-of-life slack on its own extraction, and runs 32 to 40 sign-off's (runs
 37 to 39 from its slack and electrical checks alone).
 
 ===== ============== ======================================= ============ ========= ========== ====== =========== ===== ============= ===========================
@@ -96,6 +96,9 @@ run   level          change                                  stage        WNS (n
                                                              sizing                                                                   parasitics
 39    imaging_engine reset ports bounded to 6.8 ns into the  routed,      +0.092    0          +0.047 63          0     not recorded  Top sizing on sign-off's
                      partitions' reset pins                  sizing                                                                   parasitics
+40    both levels    release run: make signoff on a clean    routed,      +0.092    0          +0.047 63          0     1,154,540     Release 1.0
+                     clone of fe577a5 (top; partition        sizing
+                     +0.113 / +0.072)
 ===== ============== ======================================= ============ ========= ========== ====== =========== ===== ============= ===========================
 
 WNS and TNS are the worst over all path groups of the level. Cell area is the
