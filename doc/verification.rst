@@ -392,10 +392,12 @@ imaging_engine  24 of 30       18 of 20       commit 9e217da (RTL with the new s
 imaging_engine  25 of 30       18 of 20       commit 54d9e6b
 imaging_engine  24 of 30       18 of 20       commit 046d7f5 (ray marcher with the record queue)
 imaging_engine  25 of 30       18 of 20       commit a1736aa (turnaround held to 37,263 cycles)
+imaging_engine  25 of 30       18 of 20       release run of commit fe577a5 (whole sign-off)
 beam_partition  22 of 30       9 of 20        RTL of 521b675, bench before this change
 beam_partition  22 of 30       9 of 20        bench of 5cb22ce
 beam_partition  25 of 30       16 of 20       with the partition bench of 5b26dd4
 beam_partition  26 of 30       17 of 20       with the partition bench of b768876
+beam_partition  26 of 30       17 of 20       release run of commit fe577a5 (whole sign-off)
 =============== ============== ============== ==========================================
 
 The top still misses its bar of 26 of 30, by one. The rows of 54d9e6b and
