@@ -90,7 +90,7 @@ Sign-off's antenna check and the kit's antenna deck count a net as
 protected by any diode on it, so a partition input that only a higher metal
 joins to its diode can pass them. After the run we ran a run-time copy of
 the kit's antenna deck (outside the repository) in which a diode protects
-only what it joins below the layer under test, on the release run's merged
+only the wires that reach it at or below the layer under test, on the release run's merged
 top GDS, partitions included. It took 16 minutes in KLayout and reported no
 violation (an empty report).
 
