@@ -41,7 +41,8 @@ CHECK_RAILS := VDD=1.2 VSS=0
 # the check's.
 check_report = (python3 $(2) > $(1); status=$$?; cat $(1); exit $$status)
 
-CHECKS := checks-timing checks-utilization checks-outline checks-trunks checks-power checks-scan checks-control
+CHECKS := checks-timing checks-utilization checks-outline checks-trunks checks-power checks-scan checks-control \
+    checks-eol-views
 .PHONY: checks checks-selftest checks-placed-views checks-power-analysis $(CHECKS)
 
 # Every check runs, and the target fails if any of them failed.
@@ -144,6 +145,41 @@ checks-scan:
 	    --clocks clk_core clk_sample clk_reg --hold scan_en=1 test_mode=1 rst_core_n=1 rst_sample_n=1 rst_reg_n=1 \
 	    --out build/checks/scan/imaging_engine)
 
+# END-OF-LIFE VIEWS
+# Each level's end-of-life view, instantiated alone and timed with no derate,
+# against the level itself at the slow corner with the grade's end-of-life
+# derates, on the same ports and constraints: the view's first table point
+# (no transition, no load) and a loaded one (0.2 ns, 0.05 pF). The ports are
+# a level's longest input-to-register and register-to-output arcs; neither
+# level has a path from input to output.
+EOL_CONDITIONS := table_start 0 0 loaded 0.2 0.05
+EOL_PATHS_beam_partition := input sample_valid clk_sample input acq_abort clk_core output acq_ready clk_core clock clk_core clk_core
+EOL_PATHS_imaging_engine := input sample_data[68] clk_sample input line_ready clk_core output shot_angle[0] clk_core \
+    output reg_rdata[4] clk_reg clock clk_core clk_core
+EOL_TOLERANCE_NS := 0.010
+check_eol_view = $(or $(CHECK_EOL_VIEW_$(1)),build/$(1)/views/$(1)_eol_slow.lib)
+define eol_view_sessions
+build/checks/eol_views/$(1)-level.txt: FORCE
+	@mkdir -p build/checks/eol_views
+	rm -f $$@
+	$$($(1)_env) LIBERTY="$$(LIBERTY_SLOW_$(1))" GRADE=$$(GRADE) SIGNOFF_MODE=eol SIGNOFF_ROLE=slow SDC_TIMING_VIEW=1 \
+	    SPEF=build/$(1)/6_final.spef STAGE_INPUT=build/$(1)/6_final.odb EOL_SIDE=level EOL_OUTPUT=$$@ \
+	    EOL_PATHS="$$(EOL_PATHS_$(1))" EOL_CONDITIONS="$$(EOL_CONDITIONS)" \
+	    $$(CHECK_TIMER) -log build/checks/eol_views/$(1)-level.log scripts/checks/eol_view_figures.tcl > /dev/null || true
+build/checks/eol_views/$(1)-view.txt: FORCE
+	@mkdir -p build/checks/eol_views
+	rm -f $$@
+	LEVEL=$(1) EOL_VIEW=$$(call check_eol_view,$(1)) LEVEL_NETLIST=build/$(1)/views/$(1).v EOL_SIDE=view EOL_OUTPUT=$$@ \
+	    EOL_PATHS="$$(EOL_PATHS_$(1))" EOL_CONDITIONS="$$(EOL_CONDITIONS)" \
+	    $$(CHECK_TIMER) -log build/checks/eol_views/$(1)-view.log scripts/checks/eol_view_figures.tcl > /dev/null || true
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call eol_view_sessions,$(level))))
+
+checks-eol-views: $(foreach level,$(CHECK_LEVELS),build/checks/eol_views/$(level)-level.txt build/checks/eol_views/$(level)-view.txt)
+	$(call check_report,build/checks/eol_views/report.txt,scripts/checks/eol_view_report.py \
+	    $(foreach level,$(CHECK_LEVELS),--level $(level) build/checks/eol_views/$(level)-level.txt build/checks/eol_views/$(level)-view.txt) \
+	    --tolerance-ns $(EOL_TOLERANCE_NS))
+
 # SUPPLY DROP AND CURRENT DENSITY
 # The drop of both levels added up at each copy of the partition, against the
 # specification's 3% per rail, and every piece of both grids against the
@@ -180,7 +216,7 @@ checks-power: $(if $(filter signoff,$(CHECK_POWER_SOURCE)),,checks-power-analysi
 # Each check runs once on its own bad input from tests/checks/ and must fail
 # with the expected lines.
 CHECK_SELFTESTS := checks-selftest-timing checks-selftest-utilization checks-selftest-outline checks-selftest-trunks \
-    checks-selftest-power checks-selftest-scan checks-selftest-control
+    checks-selftest-power checks-selftest-scan checks-selftest-control checks-selftest-eol-views
 EXPECT_FAILURE = sh scripts/checks/expect_failure.sh
 SELFTEST := build/checks/selftest
 .PHONY: $(CHECK_SELFTESTS)
@@ -261,5 +297,17 @@ checks-selftest-power:
 	$(EXPECT_FAILURE) $(SELFTEST)/power_sources.txt "FAIL cannot read the inputs: ValueError: no feed point for VDD" \
 	    -- python3 scripts/checks/power_sources.py --top-def $(POWER_TEST)/island.def --lef $(TECH_LEF) $(POWER_TEST)/block.lef \
 	    --rails VDD=1.08 --out $(SELFTEST)/power_sources
+
+# The partition's slow view in place of its end-of-life view: timed with no
+# derate it reads the slow corner's figures, so every late figure is short.
+# This needs the routed partition and its views.
+checks-selftest-eol-views: build/checks/eol_views/beam_partition-level.txt
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -f flow/checks.mk \
+	    CHECK_EOL_VIEW_beam_partition=build/beam_partition/views/beam_partition_slow.lib build/checks/eol_views/beam_partition-view.txt
+	$(EXPECT_FAILURE) $(SELFTEST)/eol_views.txt "FAIL beam_partition acq_ready late at table_start" \
+	    "FAIL beam_partition acq_abort setup at loaded" "FAIL beam_partition clk_core tree_late at table_start" \
+	    -- python3 scripts/checks/eol_view_report.py --level beam_partition build/checks/eol_views/beam_partition-level.txt \
+	    build/checks/eol_views/beam_partition-view.txt --tolerance-ns $(EOL_TOLERANCE_NS)
+	rm -f build/checks/eol_views/beam_partition-view.txt
 
 endif
