@@ -7,7 +7,8 @@ the targets of the specification that it does not measure, and the scan and
 reset behaviour of the netlists. Each script exits non-zero on a miss and on
 anything that it cannot read, so a missing file, an unparsed line, a crash or
 a time-out is a failure. Each was seen to fail on a small bad input of its
-own in ``tests/checks/``.
+own in ``tests/checks/``, except the end-of-life view check, whose bad input is
+the routed partition's slow view.
 
 ``make checks`` runs them all on the final files of both levels and names
 those that failed; ``make checks-selftest`` runs each on its bad input. The
@@ -36,6 +37,9 @@ target                    what is checked                  limit
                           the stitched netlists            step, data intact
 ``checks-control``        RTL and netlists from x in four  no control output unknown after reset
                           states
+``checks-eol-views``      each level's end-of-life view    every figure within 0.010 ns of the
+                          against the level's own          level's own
+                          end-of-life timing
 ========================= ================================ ============================================
 
 Inputs
@@ -172,6 +176,31 @@ The bad input is a top and a block whose trunks have 51 um on Metal3, 31 um
 on Metal5 tapered to the default width, a rule of 0.30 um width, and a trunk
 with no rule. The check named each, and it passed a Metal4 wire of 4 um at a
 buffer as pin access.
+
+End-of-life views
+-----------------
+
+A chip reads a level's end-of-life view with no derate of its own, so the
+view must give what the level's own timing gives at the slow corner with the
+grade's end-of-life derates. Two sessions time the same ports. One reads the
+routed level with its extraction and the grade. The other instantiates the
+view alone in a harness written from the level's port list, with propagated
+clocks. Both take out the clock uncertainty and put a zero input or output
+delay on the port under test, at two conditions: the view's first table
+point (no transition, no load) and 0.2 ns on the port and its clock with
+0.05 pF on an output.
+
+The figures are the setup and hold requirement of an input against its
+clock, the latest and earliest clock-to-output time of an output, and the
+earliest and latest clock latency with the partitions' own latency added.
+The ports were picked from each level's longest input-to-register and
+register-to-output arcs in its slow view, one or two a clock. Neither level
+has a path from an input to an output. Every figure of the level must come back from the view within
+0.010 ns.
+
+The bad input is the partition's slow view in place of its end-of-life view.
+The check named the short late figures, among them ``acq_ready`` at the first
+table point (0.37 ns) and the clock tree (0.18 ns).
 
 Scan shift
 ----------

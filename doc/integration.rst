@@ -36,8 +36,8 @@ file                        made by                                          use
 ``LEVEL_typical.lib``,      corner, each in a session of its own with that
 ``LEVEL_fast.lib``          corner's libraries alone, on the flow's
                             extraction, without derates or a boundary driver
-``LEVEL_eol_slow.lib``      the slow model with the grade's end-of-life      end-of-life setup at the slow corner (see
-                            derates in its checks                            "Timing views")
+``LEVEL_eol_slow.lib``      the slow model with the grade's end-of-life      end-of-life timing at the slow corner,
+                            derates in every arc                             without further derates (see "Timing views")
 ``LEVEL.v``                 the final netlist, with scan flops, chains,      the chip's netlist, gate-level simulation, LVS
                             clock tree and repair cells, without fill
 ``LEVEL_synth.v``           synthesis, before the scan flops are swapped in; a reference for equivalence with the RTL
@@ -360,14 +360,27 @@ should keep that tighter bound.
 End-of-life slack by clock, for each level and flat, is tabled in the run
 record "End-of-life slack" (``make eol-slack``).
 
-The end-of-life view (``LEVEL_eol_slow.lib``) holds the grade's end-of-life
-derates in its setup, hold, pulse width and period checks: against the slow
-view its setup checks are 0.05 to 0.46 ns longer and its hold checks 0.08 to
-0.38 ns longer. Its clock-to-output arcs and clock tree arcs are the slow
-view's, without derates, since the timer that writes the views leaves
-derates out of those arcs. A chip that times end of life with this view
-must therefore still derate the block's clock-to-output arcs late, by up to
-the grade's 1.12, or time with the slow view and the grade instead.
+The end-of-life view (``LEVEL_eol_slow.lib``) carries the grade's
+end-of-life derates in every arc, so a chip times end of life with it as
+delivered and applies no derate of its own to the block. The timer that
+writes the views derates the checks it derives from paths (setup, hold,
+pulse width, period) but not the clock-to-output and clock tree arcs. The
+view script therefore rewrites those arcs from the level's own end-of-life
+timing: at the table's first point (no input transition, no external load)
+each arc takes the level's derated figure, and each step away from that
+point is scaled by the grade's cell factor (1.12 late, 0.95 early). At the
+top, the part of a clock tree arc inside a partition is the partition view's
+latency, which the top's own timing does not derate either.
+
+The project check "End-of-life views" times each view alone, with
+propagated clocks and no derate, against its level at the slow corner with
+the grade, on input-to-register, register-to-output and clock tree paths at
+two loads and transitions. The views agree within 3.3 ps (run record
+"End-of-life views"). The 1.0 views read the outputs up to 0.50 ns early at
+end of life. Note that the timer reads a view's arcs relative to the block's
+clock pins only with propagated clocks: with ideal clocks it takes the
+view's clock tree latency off every arc. Neither level has a path from an
+input to an output.
 
 Grade script
 ------------

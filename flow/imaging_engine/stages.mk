@@ -144,7 +144,7 @@ imaging_engine-eol-slack: runs/imaging_engine_eol_slack.rst
 RUN_SOURCE ?= the final layouts of commit $(shell git rev-parse --short HEAD)
 EOL_LEVELS := beam_partition imaging_engine
 EOL_TIMING := $(foreach level,$(EOL_LEVELS),build/$(level)/timing/eol_slow.json build/$(level)/timing/eol_fast.json)
-.PHONY: eol-slack trunk-report
+.PHONY: eol-slack trunk-report eol-view-report
 eol-slack: $(EOL_TIMING) flow/eol_slack_levels.py flow/eol_slack.py
 	python3 flow/eol_slack_levels.py $(foreach level,$(EOL_LEVELS),--level $(level) build/$(level)/timing/eol_slow.json build/$(level)/timing/eol_fast.json) \
 	    --flat build/checks/timing --source "$(RUN_SOURCE)" --out runs/eol_slack.rst
@@ -155,6 +155,13 @@ trunk-report: checks-trunks
 	  printf 'checks document, "Clock trunks"), run on %s.\n\n::\n\n' "$(RUN_SOURCE)"; \
 	  sed 's/^/    /' build/checks/trunks/report.txt; } > build/checks/trunks/report.rst
 	cp build/checks/trunks/report.rst runs/clock_trunks.rst
+
+eol-view-report: checks-eol-views
+	{ printf 'End-of-life views\n=================\n\n.. figures from %s\n\n' "$(RUN_SOURCE)"; \
+	  printf 'Copied by ``make eol-view-report`` from the report of the end-of-life view check\n'; \
+	  printf '(project checks document, "End-of-life views"), run on %s.\n\n::\n\n' "$(RUN_SOURCE)"; \
+	  sed 's/^/    /' build/checks/eol_views/report.txt; } > build/checks/eol_views/report.rst
+	cp build/checks/eol_views/report.rst runs/eol_views.rst
 
 # LAYOUT PICTURE
 # The routed top, drawn by the open router's viewer at 6 um a pixel.
