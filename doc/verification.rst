@@ -141,7 +141,7 @@ plusargs                                    case             what it checks beyo
                                                              random point of a ``TABLE_ADDR`` write in mid-frame,
                                                              then a read in the first cycle after the release.
 ``+test=empty_iface``                       empty_iface, 1   Empty interface image. Record timeout three times, with
-                                                             ``RECORD_TIMEOUT`` at 6,144 cycles: the record of angle
+                                                             ``RECORD_TIMEOUT`` at 3,584 cycles: the record of angle
                                                              9 withheld, the record of angle 10 cut at 600 samples,
                                                              and angle 9 acknowledged 500 cycles after its timeout
                                                              with its record sent. Each gives ``STATUS.timeout``, an
@@ -156,8 +156,11 @@ plusargs                                    case             what it checks beyo
                                                              middle of the record of angle 9 gives
                                                              ``STATUS.sample_fault`` while the deserializer goes on
                                                              sending the rest of that record; no frame may follow
-                                                             for 20,000 cycles and ``busy`` must clear, until
-                                                             ``CTRL.run`` is set again. Shot latencies up to 3,000
+                                                             for 10,000 cycles and ``busy`` must clear, until
+                                                             ``CTRL.run`` is set again. ``RECORD_TIMEOUT`` is at
+                                                             its reset value (8,192 cycles), so a frame that
+                                                             ignored ``CTRL.run`` would arm within that wait.
+                                                             Shot latencies up to 3,000
                                                              cycles, record starts up to 60 sample periods late,
                                                              records running on by up to 40 samples, and
                                                              acknowledges with no request during records.
@@ -172,7 +175,7 @@ plusargs                                    case             what it checks beyo
                                                              ``test_mode`` high; core, port and
                                                              both resets swept over 44 core cycles of a ray table
                                                              write; a sample reset in each of eight sample cycles
-                                                             (two word transfers) of a record; sixteen sample resets
+                                                             (two word transfers) of a record; twelve sample resets
                                                              swept over the arming of a capture; a core reset while
                                                              a request waits for its acknowledge; a core reset at
                                                              sample 60 to 200 of the record of angle 8, whose rest is
@@ -217,12 +220,12 @@ both                   0                                    0 or 1
 ====================== ==================================== ===================================
 
 The arming sweep measures, in the first attempt of the frame, how long after
-the end of the record of angle 8 the engine requests angle 9. In each of 16
-later attempts a sample reset arrives 62 to 2 core cycles (in steps of 4)
+the end of the record of angle 8 the engine requests angle 9. In each of 12
+later attempts a sample reset arrives 46 to 2 core cycles (in steps of 4)
 before that request, and the record of angle 9 is withheld. Each attempt must
 end the frame and start it again from angle 8: with ``STATUS.sample_fault``
 when the reset met an armed capture, and with ``STATUS.timeout`` otherwise
-(``RECORD_TIMEOUT`` is 6,144 cycles in this run). A reset after the request
+(``RECORD_TIMEOUT`` is 3,584 cycles in this run). A reset after the request
 must give the sample fault, and the sweep must see both outcomes, so that it
 is known to straddle the arming. A design that loses the arming in the reset
 and waits for a ready capture would stop the run at the watchdog.

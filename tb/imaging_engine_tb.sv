@@ -579,6 +579,12 @@ module imaging_engine_tb;
   end
 
   // TESTS
+  // Runs that provoke record timeouts set RECORD_TIMEOUT just above their
+  // longest record: 60 cycles of shot latency, 25 sample periods of start
+  // delay and 1,024 samples come to about 3,220 cycles. Each timeout, and the
+  // guard after each abandoned shot, lasts this long.
+  localparam logic [31:0] SHORT_RECORD_TIMEOUT = 32'd3584;
+
   task automatic test_workload();
     load_case("workload");
     pulser.latency_max = 120;
@@ -684,7 +690,7 @@ module imaging_engine_tb;
     load_case("empty_iface");
     power_up();
     configure();
-    master.write(RECORD_TIMEOUT, 32'h1800);
+    master.write(RECORD_TIMEOUT, SHORT_RECORD_TIMEOUT);
     adc.silent_record = 1;
     run_frames();
 
@@ -703,14 +709,14 @@ module imaging_engine_tb;
 
     // angle 9 fired 500 cycles after its record timed out; its record is sent
     pulser.slow_record = 1;
-    pulser.slow_latency = 6144 + 500;
+    pulser.slow_latency = SHORT_RECORD_TIMEOUT + 500;
     wait_fire(1);
     late_ack_time = $realtime;
     pulser.restart(0);
     wait_request(0, 0);
     note($sformatf("angle 8 requested %0d cycles after the late acknowledge",
                    cycles(pulser.request_time[0] - late_ack_time)));
-    if (cycles(pulser.request_time[0] - late_ack_time) < 6144 - 2)
+    if (cycles(pulser.request_time[0] - late_ack_time) < SHORT_RECORD_TIMEOUT - 2)
       fail("a capture was armed within RECORD_TIMEOUT cycles of a late acknowledge");
     check_status_flags(STATUS_TIMEOUT, "late acknowledge");
 
@@ -754,6 +760,11 @@ module imaging_engine_tb;
     adc.run_on_max = 40;
     power_up();
     configure();
+
+    // The case's timeout of 32,768 cycles would also hold the next frame off
+    // that long after the sample fault. The reset value still covers a record
+    // with the longest latency and start delay here (about 6,270 cycles).
+    master.write(RECORD_TIMEOUT, 32'h2000);
     run_frames();
     wait_request(0, 0);
     master.write(CTRL, 32'h0);
@@ -765,8 +776,9 @@ module imaging_engine_tb;
       pulser.restart(0);
     join
 
-    // with CTRL.run clear the abandoned frame is the last one
-    repeat (20000)
+    // With CTRL.run clear the abandoned frame is the last one. A frame that
+    // ignored it would arm as the guard of 8,192 cycles ends.
+    repeat (10000)
       @(posedge clk_core);
     if (pulser.requested[0])
       fail("a frame started after the abandoned one although CTRL.run was clear");
@@ -900,7 +912,9 @@ module imaging_engine_tb;
   // met an armed capture, else with STATUS.timeout, and never in a hang. A
   // reset after the request must give the sample fault. Withholding the
   // record also keeps a record that starts after its frame was abandoned out
-  // of the run, since it has no stated outcome.
+  // of the run, since it has no stated outcome. The arming begins about 36
+  // cycles before the request and a reset ahead of it always ends in a
+  // timeout, so the sweep starts only three steps before the arming.
   task automatic arming_sweep(input int arming_delay);
     int restarts;
     int faults;
@@ -911,13 +925,13 @@ module imaging_engine_tb;
     faults = 0;
     timeouts = 0;
     pulser.restart_allowed = 1;
-    for (int step = 0; step < 16; step++) begin
+    for (int step = 0; step < 12; step++) begin
       while (!(adc.record_active && adc.record == 0))
         @(posedge clk_sample);
       while (adc.record_active)
         @(posedge clk_sample);
       adc.silent_record = 1;
-      repeat (arming_delay - 62 + 4 * step)
+      repeat (arming_delay - 46 + 4 * step)
         @(posedge clk_core);
       random_phase(core_period_ns);
       restarts = pulser.restarts;
@@ -934,7 +948,7 @@ module imaging_engine_tb;
         timeouts++;
       else
         fail($sformatf("sample reset %0d cycles before the request of angle 9%s: STATUS error flags 0x%0h",
-                       62 - 4 * step, requested ? ", after the request" : "", flags));
+                       46 - 4 * step, requested ? ", after the request" : "", flags));
       check_status_flags(flags, "arming sweep");
     end
     pulser.restart_allowed = 0;
@@ -1032,7 +1046,7 @@ module imaging_engine_tb;
     access_sweep(1, 1);
 
     configure();
-    master.write(RECORD_TIMEOUT, 32'h1800);
+    master.write(RECORD_TIMEOUT, SHORT_RECORD_TIMEOUT);
     run_frames();
     wait_request(0, 1);
     arming_delay = cycles(pulser.request_time[1] - adc.end_time[0]);
