@@ -1,6 +1,14 @@
 include = "signoff/imaging_engine.limits.toml"
 design = "designs/imaging_engine.json"
 
+# The top is about five times the partition in logic, and its netlist for the
+# mutant proofs holds all four partitions flattened. At the stock time-outs
+# each proof of a top survivor was stopped at its CPU limit and left an empty
+# log (release run of the 1.0 record), so every time-out of the top's checks
+# is ten times the stock one. The proofs' own CPU limit of 20 s does not
+# follow this setting (runs record "Top mutant proofs and end-of-life views").
+patience = 10
+
 # The partition's final views; an early run points this at the views of the
 # placed partition.
 [vars]
