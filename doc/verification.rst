@@ -351,7 +351,9 @@ In the reset sweep the core reset found 25 writes acknowledged first and 19
 carried out after release; the register-port reset 25, 14 carried out and 5
 dropped; both together 25 and 19 dropped. In the arming sweep 7 resets ended
 in a timeout and 9 in a sample fault; on the commit before, the boundary lay
-between 34 and 30 cycles before the request.
+between 34 and 30 cycles before the request. Since 2fcbf3f the sweep starts
+46 cycles before the request, and 3 resets end in a timeout and 9 in a
+sample fault, with seeds 1 to 6 alike.
 
 Each check was seen to fail once on a behavioural stand-in of the ports with a
 fault switched in: a request withdrawn before its acknowledge, a wrong angle,
@@ -396,6 +398,8 @@ imaging_engine  25 of 30       18 of 20       commit 54d9e6b
 imaging_engine  24 of 30       18 of 20       commit 046d7f5 (ray marcher with the record queue)
 imaging_engine  25 of 30       18 of 20       commit a1736aa (turnaround held to 37,263 cycles)
 imaging_engine  25 of 30       18 of 20       release run of commit fe577a5 (whole sign-off)
+imaging_engine  25 of 30       18 of 20       commit c818670, with and without ``patience = 10``
+imaging_engine  25 of 30       18 of 20       bench of 2fcbf3f (shorter idle waits)
 beam_partition  22 of 30       9 of 20        RTL of 521b675, bench before this change
 beam_partition  22 of 30       9 of 20        bench of 5cb22ce
 beam_partition  25 of 30       16 of 20       with the partition bench of 5b26dd4
@@ -479,6 +483,15 @@ hand-made copy above. Its march grows by about 1,400 to 1,800 cycles in each
 of the nine runs tried, and only long_march, the slowest case, then exceeds
 37,263.
 
+The command proves each survivor under a CPU limit of 20 s, and that limit
+stays the same with ``patience = 10`` in the top's configuration. None of the
+top's proofs ends within it. Run outside the command with 1,800 s of CPU,
+the proofs of tops 3 and 93 ended undecided and the others were stopped at
+the limit, none with a counterexample (run record "Top mutant proofs,
+equivalence and end-of-life views"). The same command proves top 3
+equivalent on 54d9e6b. No survivor of the top is therefore shown real or
+equivalent by a proof, and its pending row names the proofs' limit.
+
 The survivors that are left, with the reason for each. The reasons come from
 reading the RTL against the documents. Every top survivor passed all runs in
 the mutant check itself (nine on 54d9e6b, ten on 046d7f5 and a1736aa). The
@@ -507,7 +520,8 @@ top 3       ``odd3`` stuck low in a lane of partition 2      The pair sum is sti
                                                              ``psum_data`` between pixels changes, and
                                                              the compound unit adds it only with
                                                              ``psum_valid``. The sign-off command
-                                                             proved it equivalent on 54d9e6b.
+                                                             proves it equivalent on 54d9e6b; on the
+                                                             current top its proof ends undecided.
 top 15,     a synchronizer stage or a valid bit that is      With the clocks stopped such a register
 top 21,     never reset                                      keeps its value while the reset is
 part 8                                                       asserted, where a reset register clears at
@@ -677,6 +691,19 @@ disarm taken as a fault, the grid read granted during a write, register writes
 taken into the grid, row bit 1 low, a pending start kept, done at word 255)
 each failed a run.
 
+Netlist equivalence
+-------------------
+
+The sign-off command's equivalence check proves each level's synthesized
+netlist against the RTL with ``scan_en`` held at 0. A rerun of release 1.0
+reported 49 of the top's 28,341 compare points (the refraction unit's
+``product`` bits) as resting on 20,000 random cycles and not on a proof. On
+the rebuilt top of c818670 the check passed with and without ``patience =
+10``, each time with no compare point left open and no such note (run record
+"Top mutant proofs, equivalence and end-of-life views"). These runs
+therefore cannot show whether the setting is what settles the 49 points. The release run's outcome is in the
+run record "Release 1.1".
+
 Gaps
 ----
 
@@ -703,10 +730,12 @@ Gaps
 - No frame is run in test mode, since frames are not defined there.
 - The top's mutant check stays one short of its bar of 26 of 30, at 25. Of the
   five survivors of the "all" draw, top 3 changes ``psum_data`` only between
-  beats and was proved equivalent on 54d9e6b, and tops 1, 15, 16 and 21 have
+  beats and is proved equivalent on 54d9e6b, and tops 1, 15, 16 and 21 have
   no consequence at the ports that the documents allow. They show only inside
   the design, where the mutant check's flattened netlist lets no check look
-  (see the mutant check above).
+  (see the mutant check above). None of the seven top survivors is settled
+  by a proof, since the command's proofs stop at 20 s of CPU and did not end
+  in 1,800 s outside it.
 - Top 4 is caught by a bound that rests on the slowest march that a search
   found, not on a derived one, and only in one run (long_march), by 185
   cycles. A case whose march exceeds 35,011 cycles, though it meets the
