@@ -691,18 +691,21 @@ disarm taken as a fault, the grid read granted during a write, register writes
 taken into the grid, row bit 1 low, a pending start kept, done at word 255)
 each failed a run.
 
-Netlist equivalence
--------------------
+RTL and netlist equivalence
+---------------------------
 
-The sign-off command's equivalence check proves each level's synthesized
-netlist against the RTL with ``scan_en`` held at 0. A rerun of release 1.0
-reported 49 of the top's 28,341 compare points (the refraction unit's
-``product`` bits) as resting on 20,000 random cycles and not on a proof. On
-the rebuilt top of c818670 the check passed with and without ``patience =
-10``, each time with no compare point left open and no such note (run record
-"Top mutant proofs, equivalence and end-of-life views"). These runs
-therefore cannot show whether the setting is what settles the 49 points. The release run's outcome is in the
-run record "Release 1.1".
+The sign-off command's ``equiv`` check proves each level's synthesized
+netlist against the RTL with ``scan_en`` held at 0, and its ``rtl`` check
+proves the RTL as its two readers read it. On the top the rtl check passes
+with the note that 49 of 28,341 compare points (the refraction unit's
+``product`` bits) rest on 20,000 random cycles and not on a proof; on the
+partition 64 of 6,512 points (a lane's ``s5`` register) do. We ran the top's
+rtl check with and without ``patience = 10``: its proof runs with the same
+conflict limits either way and leaves the same 49 points, so the setting
+does not settle them, and they stay checked by simulation only. The equiv
+check of the top leaves no compare point open with either setting (run
+record "Top mutant proofs, equivalence and end-of-life views"; release run
+in "Release 1.1").
 
 Gaps
 ----
@@ -714,16 +717,13 @@ Gaps
   acknowledge.
 - A ``CTRL.run`` clear before a frame's first request is not run, since the
   documents do not say whether the water-only rebuild belongs to the frame.
-- The 40 s limit on the bench is not shown by a measurement on the current
-  RTL. The nine runs took 35.9 s on 54d9e6b. With the long_march run the ten
-  runs took 49.1 to 60.9 s of simulation on 046d7f5 and 020451e, while the
-  machine was slower: in the same hour the steep run took 6.1 s built from
-  either commit's RTL, against 2.4 s at the first measurement. The ten runs
-  simulate 29.7 ms together against 28.2 ms for the nine, which at the first
-  measurement's speed would be about 38 s, an estimate only. On a1736aa they
-  took 48.7 s, and the bench of 4d51255, which simulates the same time, took
-  53 s and 38.4 s in two runs of the same hour, so the machine's load still
-  sets the figure.
+- The top's ten runs take longer than the 40 s that the sign-off command
+  asks for. In the release 1.1 run its note gave 54 s, and run one after
+  another on an idle machine they took 51.1 s, from 3.0 s (steep) to 7.7 s
+  (resets) (run record "Release 1.1"). Shortening the idle waits on 2fcbf3f
+  took the simulated time from 29.70 to 28.36 ms. About twelve full frames
+  of about 1.95 ms each carry checks of their own, and shortening them would
+  drop a check, so the gap stays.
 - Only one seed is run for each test. The test-mode latency check was also
   run with seeds 2 to 5 outside the sign-off command and gave 8 and 6 edges
   each time.

@@ -65,15 +65,26 @@ proofs' fixed limit.
 Equivalence of the top
 ----------------------
 
-``--only equiv`` of the rebuilt top, with and without ``patience = 10``,
-passed in 34 s each with the notes "compared only with scan_en = 0" and
-"outputs not compared: scan_out[0] ...". Neither run left a compare point
-unproved (its list of open points is empty) and neither gave a note about
-points resting on random simulation. The note that a rerun of 1.0 gave, 49
-of 28,341 compare points (the refraction unit's ``product`` bits) resting on
-20,000 random cycles, did not come up with either setting, so these runs
-cannot tell whether the setting settles it. The whole release run repeats
-the check (run record "Release 1.1").
+A rerun of 1.0 noted that 49 of the top's 28,341 compare points (the
+refraction unit's ``product`` bits) rest on 20,000 random cycles. That note
+comes from the command's ``rtl`` check, which proves the RTL as its two
+readers read it, not from its ``equiv`` check of the netlist. We ran each
+alone on the rebuilt top, with and without ``patience = 10``:
+
+============= ========== ======== ==================================================
+check         patience   time     outcome
+============= ========== ======== ==================================================
+``equiv``     stock      34 s     pass, no open compare point, no random-cycle note
+``equiv``     10         34 s     pass, no open compare point, no random-cycle note
+``rtl``       stock      365 s    pass, "not a full proof: 49 of 28341 compare points
+                                  rest on 20000 random cycles"
+``rtl``       10         360 s    pass, the same note and the same 49 points
+============= ========== ======== ==================================================
+
+The rtl check's proof runs with the same conflict limits in both runs
+(``&fraig -x -C 3000; &sat -a -z -C 3000``), so the setting does not reach
+it, and the 49 points stay on random simulation. The release run gives the
+same note (run record "Release 1.1").
 
 End-of-life views
 -----------------

@@ -1,10 +1,10 @@
 Clock trunks
 ============
 
-.. figures from the final layouts of commit fe577a5
+.. figures from the release run of commit 07ff69f
 
 Copied by ``make trunk-report`` from the report of the trunk check (project
-checks document, "Clock trunks"), run on the final layouts of commit fe577a5.
+checks document, "Clock trunks"), run on the release run of commit 07ff69f.
 
 ::
 
