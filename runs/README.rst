@@ -10,7 +10,7 @@ final density overflow. From run 11 on the partition is routed, and from
 run 21 the top, and WNS, TNS and hold are the sign-off's worst over every
 mode and corner on its own extraction, overflow is that of global routing,
 and DRC counts the router's violations. Runs 30 and 31 give the flow's own
-end-of-life slack on its own extraction, and runs 32 to 40 sign-off's (runs
+end-of-life slack on its own extraction, and runs 32 to 41 sign-off's (runs
 37 to 39 from its slack and electrical checks alone).
 
 ===== ============== ======================================= ============ ========= ========== ====== =========== ===== ============= ===========================
@@ -99,6 +99,10 @@ run   level          change                                  stage        WNS (n
 40    both levels    release run: make signoff on a clean    routed,      +0.092    0          +0.047 63          0     1,154,540     Release 1.0
                      clone of fe577a5 (top; partition        sizing
                      +0.113 / +0.072)
+41    both levels    release run: make signoff on a clean    routed,      +0.092    0          +0.047 63          0     1,154,540     Release 1.1
+                     clone of 07ff69f, derated end-of-life   sizing
+                     views, patience 10 (top; partition
+                     +0.113 / +0.072)
 ===== ============== ======================================= ============ ========= ========== ====== =========== ===== ============= ===========================
 
 WNS and TNS are the worst over all path groups of the level. Cell area is the
@@ -129,6 +133,13 @@ Generated from the routed top by its own make targets:
   flow's extraction, with the partition's views.
 - ``imaging_engine_routed.png`` (``make imaging_engine-picture``): the
   routed top at 6 um a pixel.
+
+Generated from both routed levels and their views:
+
+- "End-of-life slack" (``make eol-slack``): both levels and flat, by clock.
+- "Clock trunks" (``make trunk-report``): the trunk check's report.
+- "End-of-life views" (``make eol-view-report``): each level's end-of-life
+  view against the level's own end-of-life timing.
 
 CI steps
 --------
