@@ -10,7 +10,9 @@ and west edges on TopMetal2, and routes nothing over the block.
 Figures below come from the release run, ``make signoff`` on a clean clone
 of commit fe577a5 (run record "Release 1.0"): the layouts it built, the
 views that its ``make handoff`` wrote, the sign-off command's whole runs on
-both levels and the project's own checks that followed.
+both levels and the project's own checks that followed. The release run of
+commit 07ff69f (run record "Release 1.1") gave the same figures, and the
+end-of-life views described here are its.
 
 .. figures from the release run of commit fe577a5
 
