@@ -10,8 +10,9 @@ final density overflow. From run 11 on the partition is routed, and from
 run 21 the top, and WNS, TNS and hold are the sign-off's worst over every
 mode and corner on its own extraction, overflow is that of global routing,
 and DRC counts the router's violations. Runs 30 and 31 give the flow's own
-end-of-life slack on its own extraction, and runs 32 to 41 sign-off's (runs
-37 to 39 from its slack and electrical checks alone).
+end-of-life slack on its own extraction, and runs 32 to 42 sign-off's (runs
+37 to 39 from its slack and electrical checks alone, run 41 from its mutant
+check alone).
 
 ===== ============== ======================================= ============ ========= ========== ====== =========== ===== ============= ===========================
 run   level          change                                  stage        WNS (ns)  TNS (ns)   hold   overflow    DRC   cell area     record
@@ -99,7 +100,10 @@ run   level          change                                  stage        WNS (n
 40    both levels    release run: make signoff on a clean    routed,      +0.092    0          +0.047 63          0     1,154,540     Release 1.0
                      clone of fe577a5 (top; partition        sizing
                      +0.113 / +0.072)
-41    both levels    release run: make signoff on a clean    routed,      +0.092    0          +0.047 63          0     1,154,540     Release 1.1
+41    imaging_engine mutant check alone with patience 10:    sign-off     --        --         --     --          --    --            Top mutant proofs,
+                     25 of 30, proofs still stopped at 20 s  mutants                                                                  equivalence and end-of-life
+                     of CPU                                                                                                           views
+42    both levels    release run: make signoff on a clean    routed,      +0.092    0          +0.047 63          0     1,154,540     Release 1.1
                      clone of 07ff69f, derated end-of-life   sizing
                      views, patience 10 (top; partition
                      +0.113 / +0.072)
@@ -146,24 +150,24 @@ CI steps
 
 ``make ci`` runs the five steps in order from an empty build folder; the
 durations below are from one run of ``.ci/run`` in a fresh clone with an empty
-home folder (commit 929c15f), at 6 threads for the flow and 6 jobs for the
-sign-off command, while a whole sign-off of the top ran beside it. The flow
-step includes synthesis and placement of the partition. The early step routes
-the partition and writes its hand-off views, which the top's placement reads,
+home folder (commit 3cfbdf7), at 6 threads for the flow and 12 jobs for the
+sign-off command, with the machine otherwise idle. The flow step includes
+synthesis and placement of the partition. The early step routes the
+partition and writes its hand-off views, which the top's placement reads,
 and synthesizes the top.
 
 ================ ======== ===================================================================
 step             time (s) what it checks
 ================ ======== ===================================================================
-``ci-signoff``   833      the sign-off's lock, design, bench, coverage and mutant checks of
-                          both levels (mutants open at both, as the pending list says)
+``ci-signoff``   745      the sign-off's lock, design, bench, coverage and mutant checks of
+                          both levels (the top's mutants open, as the pending list says)
 ``ci-flow``      4        the partition through global placement: unconstrained endpoints,
                           names that match nothing, macro legality, supplies and every macro
                           supply pin reached
 ``ci-equiv``     2        the netlist after global placement proved equal to the RTL (scan
                           enable held low)
-``ci-early``     72       early sign-off of the placed partition and of the synthesized top
-``ci-floorplan`` 13       both placed levels held to the floorplan and scan targets; this
+``ci-early``     98       early sign-off of the placed partition and of the synthesized top
+``ci-floorplan`` 18       both placed levels held to the floorplan and scan targets; this
                           step places the top
-all              924
+all              867
 ================ ======== ===================================================================
