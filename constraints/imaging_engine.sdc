@@ -34,6 +34,15 @@ if {$sdc_mode eq "shift"} {
     # tree into every scan flop of both levels carries a constant there. It
     # is timed in shift, where it is held high and the chains are clocked.
     set_case_analysis 0 [get_ports scan_en]
+    # With the scan enable low every scan flop loads D, so the scan data pins
+    # of the top's own flops capture nothing from a register here, and hops
+    # along the chains are timed for hold in shift alone. The scan data check
+    # confirms that each of these flops has its scan enable held low by the
+    # case above. The scan inputs keep their hold check.
+    set scan_data [get_pins -quiet */SCD]
+    if {[llength $scan_data]} {
+        set_false_path -hold -from [all_registers] -to $scan_data
+    }
 }
 
 # GRADE

@@ -42,7 +42,7 @@ CHECK_RAILS := VDD=1.2 VSS=0
 check_report = (python3 $(2) > $(1); status=$$?; cat $(1); exit $$status)
 
 CHECKS := checks-timing checks-utilization checks-outline checks-trunks checks-power checks-scan checks-control \
-    checks-eol-views
+    checks-eol-views checks-scan-data
 .PHONY: checks checks-selftest checks-placed-views checks-power-analysis $(CHECKS)
 
 # Every check runs, and the target fails if any of them failed.
@@ -145,6 +145,18 @@ checks-scan:
 	    --clocks clk_core clk_sample clk_reg --hold scan_en=1 test_mode=1 rst_core_n=1 rst_sample_n=1 rst_reg_n=1 \
 	    --out build/checks/scan/imaging_engine)
 
+# SCAN DATA IN THE FUNCTIONAL MODES
+# The top's constraints cut hold from registers to its scan data pins in
+# the functional modes. Each scan flop of the final netlist must then have
+# its scan enable held low there by the constraints' case analysis.
+checks-scan-data:
+	@mkdir -p build/checks/scan_data
+	LIBERTY="$(CHECK_LIBERTY_slow) build/beam_partition/views/beam_partition_slow.lib" NETLISTS=$(call check_netlist,imaging_engine) \
+	    TOP=imaging_engine CHECK_MODES="func eol" SDC=constraints/imaging_engine.sdc \
+	    $(CHECK_TIMER) -log build/checks/scan_data/imaging_engine.log scripts/checks/scan_data_case.tcl > /dev/null; \
+	status=$$?; grep -E '^(PASS|FAIL|  )' build/checks/scan_data/imaging_engine.log > build/checks/scan_data/report.txt; \
+	cat build/checks/scan_data/report.txt; exit $$status
+
 # END-OF-LIFE VIEWS
 # Each level's end-of-life view, instantiated alone and timed with no derate,
 # against the level itself at the slow corner with the grade's end-of-life
@@ -216,7 +228,7 @@ checks-power: $(if $(filter signoff,$(CHECK_POWER_SOURCE)),,checks-power-analysi
 # Each check runs once on its own bad input from tests/checks/ and must fail
 # with the expected lines.
 CHECK_SELFTESTS := checks-selftest-timing checks-selftest-utilization checks-selftest-outline checks-selftest-trunks \
-    checks-selftest-power checks-selftest-scan checks-selftest-control checks-selftest-eol-views
+    checks-selftest-power checks-selftest-scan checks-selftest-control checks-selftest-eol-views checks-selftest-scan-data
 EXPECT_FAILURE = sh scripts/checks/expect_failure.sh
 SELFTEST := build/checks/selftest
 .PHONY: $(CHECK_SELFTESTS)
@@ -280,6 +292,13 @@ checks-selftest-scan:
 	    -- python3 scripts/checks/scan_flush.py --top two_chains --files tests/checks/scan_flush/two_chains.v \
 	    --models $(CELL_MODELS) --chains tests/checks/scan_flush/chains.tsv --clocks clk_core \
 	    --hold scan_en=1 rst_core_n=1 --out $(SELFTEST)/scan
+
+# Two scan flops, the second with its scan enable on an input that the
+# constraints leave free.
+checks-selftest-scan-data:
+	$(EXPECT_FAILURE) $(SELFTEST)/scan_data.txt "FAIL func: 1 of 2 scan flops have no scan enable held low" "  second" \
+	    -- env LIBERTY="$(CHECK_LIBERTY_slow)" NETLISTS=tests/checks/scan_data/two_flops.v TOP=two_flops CHECK_MODES=func \
+	    SDC=tests/checks/scan_data/two_flops.sdc $(CHECK_TIMER) scripts/checks/scan_data_case.tcl
 
 # A block whose rail carries 1 mA on 0.44 um and 1 mA through a via of two
 # cuts, whose analysis holds a piece on a layer that the grid does not use,
