@@ -80,9 +80,9 @@ build/$(1)/2_3_pdn.odb: build/$(1)/stamps/pdn
 	$$($(1)_env) STAGE_INPUT=build/$(1)/2_2_scan.odb STAGE_OUTPUT=build/$(1)/2_3_pdn $$(PNR) -log build/$(1)/2_3_pdn.log flow/$(1)/pdn.tcl
 
 build/$(1)/stamps/global_place: FORCE build/$(1)/2_3_pdn.odb $$($(1)_views)
-	@flow/stamp.sh $$@ "$$($(1)_settings)" build/$(1)/2_3_pdn.odb $$($(1)_views) $$(OPEN) flow/global_place.tcl
+	@flow/stamp.sh $$@ "$$($(1)_settings)$$(if $$(PLACE_KEEP_REPAIR_$(1)), $$(PLACE_KEEP_REPAIR_$(1)))$$(if $$(MEMORY_REACH_$(1)), $$(MEMORY_REACH_$(1)))" build/$(1)/2_3_pdn.odb $$($(1)_views) $$(OPEN) flow/global_place.tcl
 build/$(1)/3_1_global_place.odb: build/$(1)/stamps/global_place
-	$$($(1)_env) STAGE_INPUT=build/$(1)/2_3_pdn.odb STAGE_OUTPUT=build/$(1)/3_1_global_place $$(PNR) -log build/$(1)/3_1_global_place.log flow/global_place.tcl
+	$$($(1)_env) PLACE_KEEP_REPAIR=$$(PLACE_KEEP_REPAIR_$(1)) MEMORY_REACH=$$(MEMORY_REACH_$(1)) STAGE_INPUT=build/$(1)/2_3_pdn.odb STAGE_OUTPUT=build/$(1)/3_1_global_place $$(PNR) -log build/$(1)/3_1_global_place.log flow/global_place.tcl
 
 build/$(1)/stamps/detail_place: FORCE $$(PLACED_$(1)) $$($(1)_views)
 	@flow/stamp.sh $$@ "$$($(1)_settings)" $$(PLACED_$(1)) $$($(1)_views) $$(OPEN) flow/detail_place.tcl
@@ -127,6 +127,9 @@ ROUTED_beam_partition := build/beam_partition/5_4_eco.odb
 # Cell layouts for the GDS.
 GDS_beam_partition := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
 
+# The database that global routing starts from.
+TREE_beam_partition := build/beam_partition/4_1_clock_tree.odb
+
 # The clock tree and global route scripts of each level; the top has its own.
 CLOCK_TREE_SCRIPT_beam_partition := flow/clock_tree.tcl
 GLOBAL_ROUTE_SCRIPT_beam_partition := flow/global_route.tcl
@@ -158,21 +161,21 @@ ECO_SETUP_MARGIN_beam_partition := 0.25
 ECO_CAP_MARGIN_beam_partition := 10
 
 define routed_stages
-$(1)_routed_settings = $$($(1)_settings) $$(LIBERTY_FAST_$(1)) $$(CTS_CLUSTER_SIZE_$(1)) $$(CTS_MAX_SKEW_$(1)) $$(CTS_MAX_SLEW_$(1)) $$(CTS_BUFFER_DISTANCE_$(1)) $$(CTS_MAX_LOAD_$(1)) $$(CTS_CELLS_$(1)) $$(TRUNK_LAYERS_$(1)) $$(MEMORY_CLOCK_SLEW_$(1)) $$(SETUP_MARGIN_$(1)) $$(HOLD_MARGIN_$(1)) $$(MEMORY_HOLD_MARGIN_$(1)) $$(CAP_MARGIN_$(1)) $$(SLEW_MARGIN_$(1))
+$(1)_routed_settings = $$($(1)_settings) $$(LIBERTY_FAST_$(1)) $$(CTS_CLUSTER_SIZE_$(1)) $$(CTS_MAX_SKEW_$(1)) $$(CTS_MAX_SLEW_$(1)) $$(CTS_BUFFER_DISTANCE_$(1)) $$(CTS_MAX_LOAD_$(1)) $$(CTS_CELLS_$(1)) $$(TRUNK_LAYERS_$(1)) $$(MEMORY_CLOCK_SLEW_$(1)) $$(SETUP_MARGIN_$(1)) $$(HOLD_MARGIN_$(1)) $$(MEMORY_HOLD_MARGIN_$(1)) $$(CAP_MARGIN_$(1)) $$(SLEW_MARGIN_$(1))$$(if $$(HOLD_DONT_USE_$(1)), $$(HOLD_DONT_USE_$(1)))
 $(1)_routed_env = $$($(1)_env) LIBERTY_FAST="$$(LIBERTY_FAST_$(1))" SIGNOFF_MODE=eol SIGNOFF_ROLE=slow \
     CTS_CLUSTER_SIZE=$$(CTS_CLUSTER_SIZE_$(1)) CTS_MAX_SKEW=$$(CTS_MAX_SKEW_$(1)) CTS_MAX_SLEW=$$(CTS_MAX_SLEW_$(1)) CTS_BUFFER_DISTANCE=$$(CTS_BUFFER_DISTANCE_$(1)) CTS_MAX_LOAD=$$(CTS_MAX_LOAD_$(1)) CTS_CELLS="$$(CTS_CELLS_$(1))" \
     TRUNK_LAYERS=$$(TRUNK_LAYERS_$(1)) MEMORY_CLOCK_SLEW=$$(MEMORY_CLOCK_SLEW_$(1)) SETUP_MARGIN=$$(SETUP_MARGIN_$(1)) HOLD_MARGIN=$$(HOLD_MARGIN_$(1)) \
-    MEMORY_HOLD_MARGIN=$$(MEMORY_HOLD_MARGIN_$(1)) CAP_MARGIN=$$(CAP_MARGIN_$(1)) SLEW_MARGIN=$$(SLEW_MARGIN_$(1))
+    MEMORY_HOLD_MARGIN=$$(MEMORY_HOLD_MARGIN_$(1)) CAP_MARGIN=$$(CAP_MARGIN_$(1)) SLEW_MARGIN=$$(SLEW_MARGIN_$(1)) HOLD_DONT_USE="$$(HOLD_DONT_USE_$(1))"
 
 build/$(1)/stamps/clock_tree: FORCE build/$(1)/3_2_detail_place.odb $$($(1)_views)
 	@flow/stamp.sh $$@ "$$($(1)_routed_settings)" build/$(1)/3_2_detail_place.odb $$($(1)_views) $$(OPEN) $$(CLOCK_TREE_SCRIPT_$(1)) flow/repair.tcl constraints/$(1).sdc $$(GRADE)
 build/$(1)/4_1_clock_tree.odb: build/$(1)/stamps/clock_tree
 	$$($(1)_routed_env) STAGE_INPUT=build/$(1)/3_2_detail_place.odb STAGE_OUTPUT=build/$(1)/4_1_clock_tree $$(PNR) -log build/$(1)/4_1_clock_tree.log $$(CLOCK_TREE_SCRIPT_$(1))
 
-build/$(1)/stamps/global_route: FORCE build/$(1)/4_1_clock_tree.odb $$($(1)_views)
-	@flow/stamp.sh $$@ "$$($(1)_routed_settings)" build/$(1)/4_1_clock_tree.odb $$($(1)_views) $$(OPEN) $$(GLOBAL_ROUTE_SCRIPT_$(1)) flow/repair.tcl constraints/$(1).sdc $$(GRADE)
+build/$(1)/stamps/global_route: FORCE $$(TREE_$(1)) $$($(1)_views)
+	@flow/stamp.sh $$@ "$$($(1)_routed_settings)" $$(TREE_$(1)) $$($(1)_views) $$(OPEN) $$(GLOBAL_ROUTE_SCRIPT_$(1)) flow/repair.tcl constraints/$(1).sdc $$(GRADE)
 build/$(1)/5_1_global_route.odb: build/$(1)/stamps/global_route
-	$$($(1)_routed_env) STAGE_INPUT=build/$(1)/4_1_clock_tree.odb STAGE_OUTPUT=build/$(1)/5_1_global_route $$(PNR) -log build/$(1)/5_1_global_route.log $$(GLOBAL_ROUTE_SCRIPT_$(1))
+	$$($(1)_routed_env) STAGE_INPUT=$$(TREE_$(1)) STAGE_OUTPUT=build/$(1)/5_1_global_route $$(PNR) -log build/$(1)/5_1_global_route.log $$(GLOBAL_ROUTE_SCRIPT_$(1))
 
 build/$(1)/stamps/detail_route: FORCE build/$(1)/5_1_global_route.odb $$($(1)_views)
 	@flow/stamp.sh $$@ "$$($(1)_routed_settings)" build/$(1)/5_1_global_route.odb $$($(1)_views) $$(OPEN) flow/detail_route.tcl

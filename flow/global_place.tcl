@@ -29,10 +29,52 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # GLOBAL PLACEMENT
+# The placer's own timing repair keeps the buffers that it adds on the way
+# unless a level turns that off. The top has slack to spare at this point,
+# so its buffers are left to the repairs after placement, which add only
+# what the placed design needs.
 set density $::env(PLACE_DENSITY)
-global_placement -timing_driven -routability_driven -density $density
+set keep_repair {}
+if {[info exists ::env(PLACE_KEEP_REPAIR)] && $::env(PLACE_KEEP_REPAIR) ne ""} {
+    set keep_repair [list -keep_resize_below_overflow $::env(PLACE_KEEP_REPAIR)]
+}
+global_placement -timing_driven -routability_driven -density $density {*}$keep_repair
 foreach net $synchronizer_nets {
     $net setDoNotTouch 0
+}
+
+# MEMORY CAPTURE REGISTERS
+# A memory output is kept unbuffered, so a register that the placer put
+# beyond MEMORY_REACH of its pin would load it past the 64 fF that the
+# constraints allow. Such a register is moved just outside the memory's
+# edge in front of the pin, and legalized with the rest.
+if {[info exists ::env(MEMORY_REACH)] && $::env(MEMORY_REACH) ne ""} {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set reach [expr {$::env(MEMORY_REACH) * $micron}]
+    set step [expr {10 * $micron}]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+        set box [$inst getBBox]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set pin [$iterm getBBox]
+            set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+            set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+            set target_y [expr {$pin_y - [$box yMin] < [$box yMax] - $pin_y ? [$box yMin] - $step : [$box yMax] + $step}]
+            foreach load [[$iterm getNet] getITerms] {
+                if {![$load isInputSignal]} continue
+                set register [$load getInst]
+                if {[[$register getMaster] isBlock]} continue
+                lassign [$register getLocation] x y
+                if {abs($x - $pin_x) + abs($y - $pin_y) <= $reach} continue
+                $register setLocation $pin_x $target_y
+                incr moved
+            }
+        }
+    }
+    puts "memory capture registers moved to their pins: $moved"
 }
 
 source flow/save.tcl

@@ -7,4 +7,16 @@ foreach memory [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
 }
 repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+
+# HOLD CELLS
+# A level may leave the smallest buffers out of hold repair, so that one
+# delay cell takes the place of a chain of them.
+set hold_dont_use {}
+if {[info exists ::env(HOLD_DONT_USE)] && $::env(HOLD_DONT_USE) ne ""} {
+    set hold_dont_use [get_lib_cells $::env(HOLD_DONT_USE)]
+    set_dont_use $hold_dont_use
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+if {[llength $hold_dont_use]} {
+    unset_dont_use $hold_dont_use
+}

@@ -225,16 +225,17 @@ keep_net_layers scan_en_partitions Metal4-Metal5
 
 # SCAN ENABLE TREE
 # The top's own loads of scan_en, some 7,600 scan enables over the whole
-# column, take it through a tree of sg13g2_buf_8 built here bottom up:
-# clusters of up to 7 nearby loads, each split in halves across its longer
-# side, then clusters of those buffers, until the port drives at most 7. An
-# even tree gives every scan enable about the same delay, so the far ones
-# meet setup within the pin's budget and the near ones need no hold padding
-# at the port, where repair had put a delay cell of 0.89 ns ahead of all.
-# A cluster never holds loads of two strips of the memory column, or of a
-# strip and the logic west of it, which lie close but far apart by route.
-# The upper levels, whose nets span the column, use sg13g2_buf_16. Repair
-# leaves the tree's cells as they are.
+# column, take it through a tree of sg13g2_buf_8 built here bottom up. The
+# loads of a level are taken in rows of 30 um, each row along x in turns
+# east and west, and cut into runs of 8, the kit's fanout limit; the
+# buffers of one level are the loads of the next, until the port drives at
+# most 7. An even tree gives every scan enable about the same delay, so the
+# far ones meet setup within the pin's budget and the near ones need no
+# hold padding at the port, where repair had put a delay cell of 0.89 ns
+# ahead of all. A run never holds loads of two strips of the memory
+# column, or of a strip and the logic west of it, which lie close but far
+# apart by route. The upper levels, whose nets span the column, use
+# sg13g2_buf_16. Repair leaves the tree's cells as they are.
 set memory_boxes [lmap inst [$block getInsts] {expr {[string match RM_IHPSG13_* [[$inst getMaster] getName]] ? [$inst getBBox] : [continue]}}]
 set memory_x [tcl::mathfunc::min {*}[lmap box $memory_boxes {$box xMin}]]
 set memory_ys [lsort -integer [concat {*}[lmap box $memory_boxes {list [$box yMin] [$box yMax]}]]]
@@ -247,19 +248,25 @@ proc region {x y} {
     }
     return strip_[expr {$index / 4}]
 }
+set tree_fanout 8
+set tree_row [expr {30 * $micron}]
 proc clusters {loads} {
-    if {[llength $loads] <= 7} { return [list $loads] }
     set regions {}
     foreach load $loads { dict lappend regions [region [lindex $load 1] [lindex $load 2]] $load }
-    if {[dict size $regions] > 1} {
-        return [concat {*}[lmap {name members} $regions {clusters $members}]]
+    set found {}
+    dict for {name members} $regions {
+        set keyed {}
+        foreach load $members {
+            set row [expr {int([lindex $load 2] / $::tree_row)}]
+            set along [expr {$row % 2 ? -[lindex $load 1] : [lindex $load 1]}]
+            lappend keyed [list $row $along $load]
+        }
+        set ordered [lmap item [lsort -index 0 -integer [lsort -index 1 -real $keyed]] {lindex $item 2}]
+        for {set first 0} {$first < [llength $ordered]} {incr first $::tree_fanout} {
+            lappend found [lrange $ordered $first [expr {$first + $::tree_fanout - 1}]]
+        }
     }
-    set xs [lmap load $loads {lindex $load 1}]
-    set ys [lmap load $loads {lindex $load 2}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-    set sorted [lsort -real -index $axis $loads]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [clusters [lrange $sorted 0 [expr {$half - 1}]]] [clusters [lrange $sorted $half end]]]
+    return $found
 }
 proc buffers_below {net} {
     set found {}

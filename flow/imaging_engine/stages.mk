@@ -46,7 +46,23 @@ SLEW_MARGIN_imaging_engine := 10
 ECO_SETUP_MARGIN_imaging_engine := 0.25
 ECO_CAP_MARGIN_imaging_engine := 10
 
+# Hold in shift is repaired on the placed tree, before global routing,
+# with delay cells rather than chains of the smallest buffers.
+TREE_imaging_engine := build/imaging_engine/4_2_shift_hold.odb
+HOLD_DONT_USE_imaging_engine := sg13g2_buf_1 sg13g2_buf_2
+
+# The placer's timing repair keeps none of its buffers at the top, and the
+# memories' capture registers stay within 250 um of their pins.
+PLACE_KEEP_REPAIR_imaging_engine := 0
+MEMORY_REACH_imaging_engine := 250
+
 $(eval $(call routed_stages,imaging_engine))
+
+# HOLD IN SHIFT
+build/imaging_engine/stamps/shift_hold: FORCE build/imaging_engine/4_1_clock_tree.odb $(imaging_engine_views)
+	@flow/stamp.sh $@ "$(imaging_engine_routed_settings)" build/imaging_engine/4_1_clock_tree.odb $(imaging_engine_views) $(OPEN) flow/shift_hold.tcl constraints/imaging_engine.sdc $(GRADE)
+build/imaging_engine/4_2_shift_hold.odb: build/imaging_engine/stamps/shift_hold
+	$(imaging_engine_routed_env) SIGNOFF_MODE=shift STAGE_INPUT=build/imaging_engine/4_1_clock_tree.odb STAGE_OUTPUT=build/imaging_engine/4_2_shift_hold $(PNR) -log build/imaging_engine/4_2_shift_hold.log flow/shift_hold.tcl
 
 # TOP ECO
 # After the shared repairs on extracted wires, weak drivers of long routed
