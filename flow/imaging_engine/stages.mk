@@ -186,5 +186,13 @@ runs/imaging_engine_routed.png: build/imaging_engine/6_final.odb flow/picture.tc
 	QT_QPA_PLATFORM=offscreen LEF="$(LEF_imaging_engine)" PICTURE_DEF=build/imaging_engine/6_final.def PICTURE_PNG=$@ \
 	    PICTURE_RESOLUTION=6 openroad -no_splash -exit flow/picture.tcl > build/imaging_engine/picture/log.txt 2>&1
 
+# CONGESTION PICTURE
+# The gcell edges that global routing left over their adjusted capacity
+# after repair, drawn over the top's floorplan.
+runs/imaging_engine_congestion.png: build/imaging_engine/5_1_global_route.odb flow/congestion_picture.py
+	$(PYTHON_EXE) flow/congestion_picture.py --def build/imaging_engine/5_1_global_route.def \
+	    --lef $(filter %beam_partition.lef,$(LEF_imaging_engine)) $(SRAM_LEF) \
+	    --congestion build/imaging_engine/5_1_global_route.congestion.rpt --out $@
+
 .PHONY: imaging_engine-picture
-imaging_engine-picture: runs/imaging_engine_routed.png
+imaging_engine-picture: runs/imaging_engine_routed.png runs/imaging_engine_congestion.png
