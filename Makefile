@@ -4,6 +4,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/ci.mk
 include flow/checks.mk
+include scripts/hold_census/census.mk
 
 .PHONY: all
 all: beam_partition-place imaging_engine-place
