@@ -264,10 +264,11 @@ def path_rows(kind, before, after, signoff, classes, count):
 
 
 REPAIR_STAGES = ["3_1_global_place", "3_2_detail_place", "4_1_clock_tree", "5_1_global_route"]
-REASONS = ["port buffer", "tie cell loads", "fanout over 8", "capacitance", "slew", "long wire", "setup", "reset or block loads", "no limit or path", "not removable"]
+REASONS = ["port buffer", "tie cell loads", "fanout over 8", "capacitance", "slew", "long wire", "setup", "reset or block loads", "no limit or path", "inverter, kept",
+           "buffer, kept"]
 
 
-def repair_reason(row, setup_margin=0.15, long_wire=1000):
+def repair_reason(row, master="", setup_margin=0.15, long_wire=1000):
     """What a repair buffer's root net breaks once every repair buffer is out, the first that holds."""
     broken = row["broken"].split(",")
     if re.match(r"(input|output)[0-9]+$", row["buffer"]):
@@ -275,7 +276,7 @@ def repair_reason(row, setup_margin=0.15, long_wire=1000):
     if re.search(r"/L_(HI|LO)$", row["root"]):
         return "tie cell loads"
     if row["removed"] != "1":
-        return "not removable"
+        return "inverter, kept" if master.startswith("sg13g2_inv_") else "buffer, kept"
     if int(row["fanout"]) > 8 or "max_fanout" in broken:
         return "fanout over 8"
     if "max_capacitance" in broken:
@@ -298,7 +299,7 @@ def repair_tables(path, stage_cells):
     families = defaultdict(Counter)
     for row in rows:
         stage = stage_cells[row["buffer"]]["first"]
-        table[repair_reason(row)][stage] += 1
+        table[repair_reason(row, stage_cells[row["buffer"]]["master"])][stage] += 1
         families[re.sub(r"[0-9]+$", "", row["buffer"])][stage] += 1
     titles = {"3_1_global_place": "global placement", "3_2_detail_place": "placement repair",
               "4_1_clock_tree": "tree", "5_1_global_route": "global route"}
