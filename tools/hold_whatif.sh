@@ -1,5 +1,5 @@
 #!/bin/sh
-# The top's stages from the clock tree to the top's ECO, run again in a
+# The top's stages from the clock tree to the final database, run again in a
 # scratch copy of the flow whose hold repairs all get laypnr's
 # -hold_missed_only, from a finished build's placed database. The project's
 # own flow files stay as they are. Further words are make variables for the
@@ -37,8 +37,6 @@ while read -r line; do
     sh -c "$line" > /dev/null
 done < stages.sh
 
-# The final database, netlist and extraction, as flow/final.tcl writes them.
-sed -n 's|STAGE_INPUT=build/imaging_engine/5_4_eco.odb STAGE_OUTPUT=build/imaging_engine/5_5_top_eco .*|STAGE_INPUT=build/imaging_engine/5_5_top_eco.odb STAGE_OUTPUT=build/imaging_engine/6_final laypnr -threads '"$threads"' -no_splash -exit -log build/imaging_engine/6_final.log flow/final.tcl|p' stages.sh \
-    | sed 's/ PORT_HOLD_MARGIN=[^ ]*//; s/ PARTITION_HOLD_MARGIN=[^ ]*//; s/ SKEW_[A-Z]*=[^ ]*//g; s/ ROUTED_SPEF=[^ ]*//' > final.sh
-sh final.sh > /dev/null
-echo done
+# The sizing stage on sign-off's parasitics and the final database.
+cd "$root"
+sh tools/hold_whatif_sizing.sh "$finished" "$scratch" "$threads"
