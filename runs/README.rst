@@ -10,9 +10,9 @@ final density overflow. From run 11 on the partition is routed, and from
 run 21 the top, and WNS, TNS and hold are the sign-off's worst over every
 mode and corner on its own extraction, overflow is that of global routing,
 and DRC counts the router's violations. Runs 30 and 31 give the flow's own
-end-of-life slack on its own extraction, and runs 32 to 42 sign-off's (runs
-37 to 39 from its slack and electrical checks alone, run 41 from its mutant
-check alone).
+end-of-life slack on its own extraction, and runs 32 to 44 sign-off's (runs
+37 to 39, 43 and 44 from its slack and electrical checks alone, run 41 from
+its mutant check alone).
 
 ===== ============== ======================================= ============ ========= ========== ====== =========== ===== ============= ===========================
 run   level          change                                  stage        WNS (ns)  TNS (ns)   hold   overflow    DRC   cell area     record
@@ -107,6 +107,12 @@ run   level          change                                  stage        WNS (n
                      clone of 07ff69f, derated end-of-life   sizing
                      views, patience 10 (top; partition
                      +0.113 / +0.072)
+43    imaging_engine trial from the 1.1 placement: hold      routed, ECO  +0.012    0          -0.015 49          0     not recorded  Top hold and repair tables
+                     repair without its window above the
+                     margin, margins as released
+44    imaging_engine trial from the 1.1 placement: no hold   routed,      +0.129    0          +0.018 91          0     not recorded  Top hold and repair tables
+                     window, hold margin 0.13, memory hold   sizing
+                     margin 0.08 (5,986 hold cells)
 ===== ============== ======================================= ============ ========= ========== ====== =========== ===== ============= ===========================
 
 WNS and TNS are the worst over all path groups of the level. Cell area is the
