@@ -46,35 +46,35 @@ foreach net $synchronizer_nets {
 # MEMORY CAPTURE REGISTERS
 # A memory output is kept unbuffered, so a register that the placer put
 # beyond MEMORY_REACH of its pin would load it past the 64 fF that the
-# constraints allow. Such a register is moved just outside the memory's
-# edge in front of the pin, and legalized with the rest.
+# constraints allow. Such a register is pulled straight towards the pin
+# until it lies within that reach, and legalized with the rest. Moving it
+# any further crowds the strips in front of the memories.
 if {[info exists ::env(MEMORY_REACH)] && $::env(MEMORY_REACH) ne ""} {
     set block [ord::get_db_block]
     set micron [$block getDbUnitsPerMicron]
     set reach [expr {$::env(MEMORY_REACH) * $micron}]
-    set step [expr {10 * $micron}]
     set moved 0
     foreach inst [$block getInsts] {
         if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
-        set box [$inst getBBox]
         foreach iterm [$inst getITerms] {
             if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
             set pin [$iterm getBBox]
             set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
             set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-            set target_y [expr {$pin_y - [$box yMin] < [$box yMax] - $pin_y ? [$box yMin] - $step : [$box yMax] + $step}]
             foreach load [[$iterm getNet] getITerms] {
                 if {![$load isInputSignal]} continue
                 set register [$load getInst]
                 if {[[$register getMaster] isBlock]} continue
                 lassign [$register getLocation] x y
-                if {abs($x - $pin_x) + abs($y - $pin_y) <= $reach} continue
-                $register setLocation $pin_x $target_y
+                set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+                if {$distance <= $reach} continue
+                set share [expr {double($reach) / $distance}]
+                $register setLocation [expr {round($pin_x + ($x - $pin_x) * $share)}] [expr {round($pin_y + ($y - $pin_y) * $share)}]
                 incr moved
             }
         }
     }
-    puts "memory capture registers moved to their pins: $moved"
+    puts "memory capture registers pulled within reach of their pins: $moved"
 }
 
 source flow/save.tcl

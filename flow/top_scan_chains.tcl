@@ -223,6 +223,57 @@ set pin_box [[lindex [$enable_port getBPins] 0] getBBox]
 place_at $enable_buffer [$pin_box xMin] [expr {[$pin_box yMin] - 20 * $micron}]
 keep_net_layers scan_en_partitions Metal4-Metal5
 
+# RESET OF THE PARTITIONS
+# The core reset enters the east edge and reaches the four partitions'
+# reset pins over some 1.3 mm. Left to repair, that run was strung with
+# small buffers and inverter pairs that sign-off read 0.17 ns past the
+# bound into the partitions on one layout and 0.21 ns within it on
+# another. It is built here as a trunk of sg13g2_buf_16 on Metal4 and
+# Metal5: a buffer at the port, one in the spine level with the middle of
+# the partitions' pins, and one for each pair of partitions. Repair leaves
+# its cells and nets as they are.
+set partitions [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "beam_partition" ? $inst : [continue]}}]
+set partitions [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $partitions]
+set reset_port [$block findBTerm rst_core_n]
+set reset_pins [lmap inst $partitions {$inst findITerm rst_core_n}]
+set reset_master [$db findMaster sg13g2_buf_16]
+set reset_cells {}
+set reset_nets {}
+proc add_reset_buffer {name x y input} {
+    set inst [odb::dbInst_create $::block $::reset_master $name]
+    set output [odb::dbNet_create $::block ${name}_out]
+    [$inst findITerm A] connect $input
+    [$inst findITerm X] connect $output
+    place_at $inst [expr {round($x)}] [expr {round($y)}]
+    lappend ::reset_cells $inst
+    lappend ::reset_nets $output
+    return $output
+}
+proc pin_y {iterm} {
+    set box [$iterm getBBox]
+    return [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set pin_box [[lindex [$reset_port getBPins] 0] getBBox]
+set spine_x [expr {[[[lindex $partitions 0] getBBox] xMax] + 60 * $micron}]
+set reset_ys [lmap pin $reset_pins {pin_y $pin}]
+set entry [add_reset_buffer reset_partition_entry [expr {[$pin_box xMin] - 40 * $micron}] [pin_y [lindex [$reset_port getBPins] 0]] [$reset_port getNet]]
+set spine [add_reset_buffer reset_partition_spine $spine_x [expr {([tcl::mathfunc::max {*}$reset_ys] + [tcl::mathfunc::min {*}$reset_ys]) / 2}] $entry]
+foreach pair {{0 1} {2 3}} side {north south} {
+    set y [expr {([lindex $reset_ys [lindex $pair 0]] + [lindex $reset_ys [lindex $pair 1]]) / 2}]
+    set half [add_reset_buffer reset_partition_$side [expr {$spine_x - 30 * $micron}] $y $spine]
+    foreach copy $pair {
+        set pin [lindex $reset_pins $copy]
+        $pin disconnect
+        $pin connect $half
+    }
+}
+foreach net $reset_nets {
+    keep_net_layers [$net getName] Metal4-Metal5
+    $net setDoNotTouch 1
+}
+set_dont_touch [lmap inst $reset_cells {$inst getName}]
+puts "partition reset trunk: [llength $reset_cells] buffers"
+
 # SCAN ENABLE TREE
 # The top's own loads of scan_en, some 7,600 scan enables over the whole
 # column, take it through a tree of sg13g2_buf_8 built here bottom up. The
