@@ -6,7 +6,19 @@ set block [ord::get_db_block]
 # The last repairs see the routed wires, not estimates.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(STAGE_OUTPUT).routed.spef
-read_spef $::env(STAGE_OUTPUT).routed.spef
+
+# RC CORNERS
+# Sign-off reads the slow corner with 1.12 times the extracted capacitance
+# and the fast one with 0.88 times it. A level that names RC_CORNERS (a
+# corner and its factor, in turn) is repaired on such copies, one a corner.
+if {[info exists ::env(RC_CORNERS)] && $::env(RC_CORNERS) ne ""} {
+    foreach {corner factor} $::env(RC_CORNERS) {
+        exec python3 flow/spef_corner.py $::env(STAGE_OUTPUT).routed.spef --cap-factor $factor --out $::env(STAGE_OUTPUT).$corner.spef
+        read_spef -corner $corner $::env(STAGE_OUTPUT).$corner.spef
+    }
+} else {
+    read_spef $::env(STAGE_OUTPUT).routed.spef
+}
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 

@@ -188,9 +188,9 @@ build/$(1)/5_3_fill.odb: build/$(1)/stamps/fill
 	$$($(1)_routed_env) STAGE_INPUT=build/$(1)/5_2_detail_route.odb STAGE_OUTPUT=build/$(1)/5_3_fill $$(PNR) -log build/$(1)/5_3_fill.log flow/fill.tcl
 
 build/$(1)/stamps/eco: FORCE build/$(1)/5_3_fill.odb $$($(1)_views)
-	@flow/stamp.sh $$@ "$$($(1)_routed_settings) $$(ECO_SETUP_MARGIN_$(1)) $$(ECO_CAP_MARGIN_$(1))" build/$(1)/5_3_fill.odb $$($(1)_views) $$(OPEN) flow/eco.tcl flow/repair.tcl constraints/$(1).sdc $$(GRADE)
+	@flow/stamp.sh $$@ "$$($(1)_routed_settings) $$(ECO_SETUP_MARGIN_$(1)) $$(ECO_CAP_MARGIN_$(1))$$(if $$(RC_CORNERS_$(1)), $$(RC_CORNERS_$(1)))" build/$(1)/5_3_fill.odb $$($(1)_views) $$(OPEN) flow/eco.tcl flow/repair.tcl constraints/$(1).sdc $$(GRADE)$$(if $$(RC_CORNERS_$(1)), flow/spef_corner.py)
 build/$(1)/5_4_eco.odb: build/$(1)/stamps/eco
-	$$($(1)_routed_env) SETUP_MARGIN=$$(ECO_SETUP_MARGIN_$(1)) CAP_MARGIN=$$(ECO_CAP_MARGIN_$(1)) STAGE_INPUT=build/$(1)/5_3_fill.odb STAGE_OUTPUT=build/$(1)/5_4_eco $$(PNR) -log build/$(1)/5_4_eco.log flow/eco.tcl
+	$$($(1)_routed_env) SETUP_MARGIN=$$(ECO_SETUP_MARGIN_$(1)) CAP_MARGIN=$$(ECO_CAP_MARGIN_$(1)) RC_CORNERS="$$(RC_CORNERS_$(1))" STAGE_INPUT=build/$(1)/5_3_fill.odb STAGE_OUTPUT=build/$(1)/5_4_eco $$(PNR) -log build/$(1)/5_4_eco.log flow/eco.tcl
 
 build/$(1)/stamps/final: FORCE $$(ROUTED_$(1)) $$($(1)_views)
 	@flow/stamp.sh $$@ "$$($(1)_routed_settings)" $$(ROUTED_$(1)) $$($(1)_views) $$(OPEN) flow/final.tcl

@@ -90,17 +90,20 @@ dict for {name place} $helped {
 detailed_placement
 
 # USEFUL SKEW
-# A register whose clock comes well before its launching register's, on a
-# path that repair could only resize, gets its clock later by buffers on
-# its own clock pin: the divider's source registers of the tracker, behind
-# a shallower gate tree than the registers that feed them, were clocked
-# 0.53 ns earlier at end of life and missed setup by 0.03 ns at sign-off;
-# most of that is the grade's derates on the 2.4 ns that the two clock paths
-# do not share. The choice reads the routed parasitics of the ECO before
-# this one. A register whose clock comes after its launch's is left alone,
-# and one takes no more buffers than its own outputs' setup beyond
-# SKEW_ROOM allows; hold is repaired after.
-read_spef $::env(ROUTED_SPEF)
+# A register on a path within SKEW_SLACK of failing, which repair could
+# only resize, gets its clock later by buffers on its own clock pin: the
+# divider's source registers of the tracker read 0.07 ns short here, with
+# their clock 7 ps after their launch's, and 6 ns of setup beyond their
+# outputs. The choice reads the routed parasitics of the ECO before this
+# one, at each corner's capacitance. A register takes no more buffers than
+# its own outputs' setup beyond SKEW_ROOM allows; hold is repaired after.
+if {[info exists ::env(RC_CORNERS)] && $::env(RC_CORNERS) ne ""} {
+    foreach {corner factor} $::env(RC_CORNERS) {
+        read_spef -corner $corner [string map [list .routed.spef .$corner.spef] $::env(ROUTED_SPEF)]
+    }
+} else {
+    read_spef $::env(ROUTED_SPEF)
+}
 set skewed {}
 foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $::env(SKEW_SLACK)] {
     set capture_pin [get_property $path endpoint_clock_pin]
@@ -113,11 +116,10 @@ foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_
     set register [get_cells -of_objects $capture_pin]
     set output [get_pins -quiet [get_full_name $register]/Q]
     if {$output eq "" || [dict exists $skewed [get_full_name $register]]} continue
-    set early [expr {[get_property $launch_pin arrival_max_rise] - [get_property $capture_pin arrival_max_rise]}]
     set room [expr {[get_property $output slack_max] - $::env(SKEW_ROOM)}]
     set wanted [expr {int(ceil(($::env(SKEW_SLACK) - [get_property $path slack]) / $::env(SKEW_STEP)))}]
     set count [expr {min($wanted, int(floor($room / $::env(SKEW_STEP))))}]
-    if {$early <= 0 || $count < 1} continue
+    if {$count < 1} continue
     dict set skewed [get_full_name $register] [list $capture_pin $count]
 }
 estimate_parasitics -placement

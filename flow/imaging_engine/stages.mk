@@ -36,13 +36,22 @@ TRUNK_LAYERS_imaging_engine := Metal4-Metal5
 # into the memories keeps 0.15 ns more than elsewhere: with 0.1 one address
 # pin missed by 7 ps at sign-off's fast corner, whose capacitance is 0.88
 # of the flow's extraction.
-SETUP_MARGIN_imaging_engine := 0.15
+# Setup keeps 0.30 ns before routing: the divider's last path of the
+# tracker and the compound banks' write data read up to 0.64 ns worse on
+# sign-off's parasitics than the repairs on estimated wires had left them,
+# and sizing after routing mends only the last 0.1 ns or so.
+SETUP_MARGIN_imaging_engine := 0.30
 HOLD_MARGIN_imaging_engine := 0.06
 MEMORY_HOLD_MARGIN_imaging_engine := 0.15
 CAP_MARGIN_imaging_engine := 20
 SLEW_MARGIN_imaging_engine := 10
 
-# The ECO on the routed database sees extracted wires, as at the partition.
+# The ECO on the routed database sees extracted wires, as at the partition,
+# with the capacitance of each corner as sign-off reads it. The divider's
+# last path of the tracker read 0.24 ns short on sign-off's parasitics at
+# the slow corner, where the router, on the nominal extraction, kept its
+# 0.25 ns margin.
+RC_CORNERS_imaging_engine := slow 1.12 fast 0.88
 ECO_SETUP_MARGIN_imaging_engine := 0.25
 ECO_CAP_MARGIN_imaging_engine := 10
 
@@ -59,10 +68,14 @@ MEMORY_REACH_imaging_engine := 250
 $(eval $(call routed_stages,imaging_engine))
 
 # HOLD IN SHIFT
+# Sign-off read the hold of the scan hops that it found within 0.15 ns up to
+# 0.075 ns tighter than the flow's placement estimate of the same layout,
+# so the hops take 0.08 ns of margin here.
+SHIFT_HOLD_MARGIN_imaging_engine := 0.08
 build/imaging_engine/stamps/shift_hold: FORCE build/imaging_engine/4_1_clock_tree.odb $(imaging_engine_views)
-	@flow/stamp.sh $@ "$(imaging_engine_routed_settings)" build/imaging_engine/4_1_clock_tree.odb $(imaging_engine_views) $(OPEN) flow/shift_hold.tcl constraints/imaging_engine.sdc $(GRADE)
+	@flow/stamp.sh $@ "$(imaging_engine_routed_settings) $(SHIFT_HOLD_MARGIN_imaging_engine)" build/imaging_engine/4_1_clock_tree.odb $(imaging_engine_views) $(OPEN) flow/shift_hold.tcl constraints/imaging_engine.sdc $(GRADE)
 build/imaging_engine/4_2_shift_hold.odb: build/imaging_engine/stamps/shift_hold
-	$(imaging_engine_routed_env) SIGNOFF_MODE=shift STAGE_INPUT=build/imaging_engine/4_1_clock_tree.odb STAGE_OUTPUT=build/imaging_engine/4_2_shift_hold $(PNR) -log build/imaging_engine/4_2_shift_hold.log flow/shift_hold.tcl
+	$(imaging_engine_routed_env) SIGNOFF_MODE=shift HOLD_MARGIN=$(SHIFT_HOLD_MARGIN_imaging_engine) STAGE_INPUT=build/imaging_engine/4_1_clock_tree.odb STAGE_OUTPUT=build/imaging_engine/4_2_shift_hold $(PNR) -log build/imaging_engine/4_2_shift_hold.log flow/shift_hold.tcl
 
 # TOP ECO
 # After the shared repairs on extracted wires, weak drivers of long routed
@@ -81,9 +94,9 @@ SKEW_SLACK_imaging_engine := 0.15
 SKEW_STEP_imaging_engine := 0.10
 SKEW_ROOM_imaging_engine := 0.30
 build/imaging_engine/stamps/top_eco: FORCE build/imaging_engine/5_4_eco.odb $(imaging_engine_views)
-	@flow/stamp.sh $@ "$(imaging_engine_routed_settings) $(PORT_HOLD_MARGIN_imaging_engine) $(PARTITION_HOLD_MARGIN_imaging_engine) $(SKEW_SLACK_imaging_engine) $(SKEW_STEP_imaging_engine) $(SKEW_ROOM_imaging_engine)" build/imaging_engine/5_4_eco.odb $(imaging_engine_views) $(OPEN) flow/top_eco.tcl
+	@flow/stamp.sh $@ "$(imaging_engine_routed_settings) $(PORT_HOLD_MARGIN_imaging_engine) $(PARTITION_HOLD_MARGIN_imaging_engine) $(SKEW_SLACK_imaging_engine) $(SKEW_STEP_imaging_engine) $(SKEW_ROOM_imaging_engine) $(RC_CORNERS_imaging_engine)" build/imaging_engine/5_4_eco.odb $(imaging_engine_views) $(OPEN) flow/top_eco.tcl
 build/imaging_engine/5_5_top_eco.odb: build/imaging_engine/stamps/top_eco
-	$(imaging_engine_routed_env) PORT_HOLD_MARGIN=$(PORT_HOLD_MARGIN_imaging_engine) PARTITION_HOLD_MARGIN=$(PARTITION_HOLD_MARGIN_imaging_engine) SKEW_SLACK=$(SKEW_SLACK_imaging_engine) SKEW_STEP=$(SKEW_STEP_imaging_engine) SKEW_ROOM=$(SKEW_ROOM_imaging_engine) ROUTED_SPEF=build/imaging_engine/5_4_eco.routed.spef STAGE_INPUT=build/imaging_engine/5_4_eco.odb STAGE_OUTPUT=build/imaging_engine/5_5_top_eco $(PNR) -log build/imaging_engine/5_5_top_eco.log flow/top_eco.tcl
+	$(imaging_engine_routed_env) RC_CORNERS="$(RC_CORNERS_imaging_engine)" PORT_HOLD_MARGIN=$(PORT_HOLD_MARGIN_imaging_engine) PARTITION_HOLD_MARGIN=$(PARTITION_HOLD_MARGIN_imaging_engine) SKEW_SLACK=$(SKEW_SLACK_imaging_engine) SKEW_STEP=$(SKEW_STEP_imaging_engine) SKEW_ROOM=$(SKEW_ROOM_imaging_engine) ROUTED_SPEF=build/imaging_engine/5_4_eco.routed.spef STAGE_INPUT=build/imaging_engine/5_4_eco.odb STAGE_OUTPUT=build/imaging_engine/5_5_top_eco $(PNR) -log build/imaging_engine/5_5_top_eco.log flow/top_eco.tcl
 
 # SIZING ON SIGN-OFF'S PARASITICS
 # The router's timer reads the top's last setup path and one long net up to
