@@ -40,6 +40,8 @@ target                    what is checked                  limit
 ``checks-eol-views``      each level's end-of-life view    every figure within 0.010 ns of the
                           against the level's own          level's own
                           end-of-life timing
+``checks-scan-data``      the top's scan flops in the      every scan enable held at 0 by the
+                          functional modes                 constraints' case analysis
 ========================= ================================ ============================================
 
 Inputs
@@ -201,6 +203,20 @@ has a path from an input to an output. Every figure of the level must come back 
 The bad input is the partition's slow view in place of its end-of-life view.
 The check named the short late figures, among them ``acq_ready`` at the first
 table point (0.37 ns) and the clock tree (0.18 ns).
+
+Scan data in the functional modes
+---------------------------------
+
+In ``func`` and ``eol`` the top's constraints cut hold from registers to the
+scan data pins (``SCD``) of its own flops, since a scan flop loads ``D``
+while its scan enable is low. That exception is true only where the enable
+is low in those modes. The check reads the final netlist and the
+constraints in each functional mode and asks the timer for the logic value
+of every scan flop's ``SCE`` pin. Each of the 8,248 must be a constant 0 from
+the case analysis on ``scan_en``. The hops are timed for hold in ``shift``.
+
+The bad input is two scan flops whose second takes its enable from an input
+that the constraints leave free. The check names that flop.
 
 Scan shift
 ----------

@@ -525,6 +525,12 @@ The long-life grade also sets a maximum transition of 1.0 ns on data nets and
 0.5 ns on clock nets in every mode, and routes the clock trunks on Metal4 and
 Metal5 at double width and spacing.
 
+In ``func`` and ``eol`` the scan enable is held at 0, so a scan flop loads
+its data input and the scan data input captures nothing. The top's
+constraints therefore cut hold from registers to its flops' scan data pins
+in those modes, and the hops along its chains are timed for hold in
+``shift``. The scan inputs keep their hold check in every mode.
+
 Scan is full scan with multiplexed scan flops. Clock gates are the kit's
 integrated gate with a test enable, driven by ``scan_en`` or ``test_mode``. Each
 partition has two chains and the top four of its own; the top's chains 0 to 7
