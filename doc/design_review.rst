@@ -354,6 +354,87 @@ in it and who ran its cases on copies of the unit bench and the model.
        bench passes with the derived width.
 
 
+Review of the release 1.2 plan
+------------------------------
+
+The plan for the first job after release (clock gating in the partition,
+and fewer hold and repair cells and no route overflow at the top, with the
+bench locked) was read by one reader against the requirements and the
+released project, for faults between its parts. Each finding was checked
+against the project's files before work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 27
+     - ``make signoff`` runs without ``--record``, and the record check holds
+       the main figures within 2% of ``runs/signoff.csv``. Cell area, power
+       and cell counts move by more than that in this job, so both levels
+       would fail on figures that only moved as intended.
+     - high
+     - Each level is run whole with ``--record`` on the final layouts, and
+       ``runs/signoff.csv`` is committed before the clean release run.
+     - The committed ``runs/signoff.csv`` and the release 1.2 run's record
+       check (run record "Release 1.2").
+   * - 28
+     - The top pads every sink group up to the partitions' latency. A clock
+       gate and the branches behind it raise that latency, so every top group
+       gets more unshared padding and more end-of-life spread on its hold
+       paths. A top baseline taken first would rest on views that are then
+       replaced.
+     - high
+     - The partition is gated first, with its view latency no higher than
+       release 1.1's, and the top's hold and overflow work is repeated on
+       the new views. The gated partition did not close in time (row 29),
+       so release 1.2's top is built on release 1.1's views and its hold
+       table is taken on those.
+     - The partition's view latency against 1.1's (run record "Partition
+       clock gating"); the top's hold table (run record "Release 1.2").
+   * - 29
+     - The lane pipeline (``part_lane.sv``) and ``rx_interp.sv`` load every
+       cycle with no enable, so synthesis has nothing to infer gates from.
+       Added enables change the RTL after freeze with the bench locked, and
+       the partition stood at 26 of 30 mutants against a bar of 26.
+     - high
+     - Enables come from the state that marks data as used, with gates
+       through ``clock_gate.sv`` and ``scan_en | test_mode`` as their test
+       enable. Mutants and coverage are run on that RTL before any layout,
+       and it lands only if the locked bench meets every bar. It met them
+       (26 of 30, 17 of 20, 99.52% of lines and 99.43% of branches), but its
+       layout left two clock nets over 64 fF, utilization at 56.52% and the
+       end-of-life view unwritten, so it stays on the branch
+       ``partition-clock-gating`` and is not in release 1.2.
+     - ``signoff run --only mutants,coverage`` on the gated RTL and the
+       enable duty of each group (run record "Partition clock gating").
+   * - 30
+     - Repair adds only about 13 of the top's 63 overflow tracks, and the
+       overflow moves from layout to layout, so zero overflow cannot come
+       from fewer repair buffers alone.
+     - medium
+     - Each hot spot is read from the congestion map and given its own
+       lever, judged over several layouts. The overflow is not closed:
+       see run record "Top hold cells, repair buffers and route overflow".
+     - Congestion pictures before and after (``runs/``) and the runs of
+       that record.
+   * - 31
+     - The router's timer reads long nets' slew and the last paths better
+       than sign-off does, so a buffer that looks spare to it can fail the
+       1.0 ns transition at sign-off. Turning off the router's crosstalk
+       repair is an option of that tool.
+     - medium
+     - Each change to the top's repair and hold cells is judged by sign-off's
+       slack and electrical checks on a routed layout. The router's
+       crosstalk repair was measured, kept on, and its notes stay in
+       ``tools/``.
+     - ``signoff run --only slack,electrical`` after each change (run record
+       "Top hold cells, repair buffers and route overflow").
+
 Found during verification
 -------------------------
 

@@ -10,9 +10,10 @@ final density overflow. From run 11 on the partition is routed, and from
 run 21 the top, and WNS, TNS and hold are the sign-off's worst over every
 mode and corner on its own extraction, overflow is that of global routing,
 and DRC counts the router's violations. Runs 30 and 31 give the flow's own
-end-of-life slack on its own extraction, and runs 32 to 44 sign-off's (runs
-37 to 39, 43 and 44 from its slack and electrical checks alone, run 41 from
-its mutant check alone).
+end-of-life slack on its own extraction, and runs 32 to 53 sign-off's (runs
+37 to 39, 43, 44, 46, 48, 49 and 51 to 53 from its slack and electrical
+checks alone, run 45 also from its clock and power checks, run 41 from its
+mutant check alone). Runs 47 and 50 stopped being judged at global routing.
 
 ===== ============== ======================================= ============ ========= ========== ====== =========== ===== ============= ===========================
 run   level          change                                  stage        WNS (ns)  TNS (ns)   hold   overflow    DRC   cell area     record
@@ -113,6 +114,27 @@ run   level          change                                  stage        WNS (n
 44    imaging_engine trial from the 1.1 placement: no hold   routed,      +0.129    0          +0.018 91          0     not recorded  Top hold and repair tables
                      window, hold margin 0.13, memory hold   sizing
                      margin 0.08 (5,986 hold cells)
+45    beam_partition clock gates in 15 register groups       routed, ECO  +0.273    0          +0.035 1           0     231,476       Partition clock gating
+                     (branch partition-clock-gating);
+                     slack, electrical, clocks, power
+46    imaging_engine scan data cut in func and eol, shift    routed,      +0.019    0          +0.010 39          0     not recorded  Top hold cells, repair
+                     hold stage, delay cells, no placer      sizing                                                                   buffers and route overflow
+                     buffers (layout 1)
+47    imaging_engine channel along the memory column,        global       --        --         --     523         --    --            Top hold cells, repair
+                     region adjustment (layout 4)            route                                                                    buffers and route overflow
+48    imaging_engine capture registers pulled to 250 um      routed,      -0.195    -0.43      +0.019 41          0     not recorded  Top hold cells, repair
+                     (layout 5)                              sizing                                                                   buffers and route overflow
+49    imaging_engine trunk for the partitions' core reset    routed,      +0.090    0          +0.022 193         0     not recorded  Top hold cells, repair
+                     (layout 6)                              sizing                                                                   buffers and route overflow
+50    imaging_engine placer aims at 90% of the tracks        global       --        --         --     280         --    --            Top hold cells, repair
+                     (layout 7)                              route                                                                    buffers and route overflow
+51    imaging_engine hold in shift with 0.12 ns (layout 8)   routed,      +0.053    0          +0.039 292         0     not recorded  Top hold cells, repair
+                                                             sizing                                                                   buffers and route overflow
+52    imaging_engine hold in shift with 0.08 ns (layout 9)   routed,      -0.038    -0.04      +0.025 73          0     not recorded  Top hold cells, repair
+                                                             sizing                                                                   buffers and route overflow
+53    imaging_engine ECO at the corners' capacitance, setup  routed,      +0.102    0          +0.031 192         0     not recorded  Top hold cells, repair
+                     margin 0.30, skew step for any launch   sizing                                                                   buffers and route overflow
+                     (layout 13)
 ===== ============== ======================================= ============ ========= ========== ====== =========== ===== ============= ===========================
 
 WNS and TNS are the worst over all path groups of the level. Cell area is the
