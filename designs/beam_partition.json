@@ -1,6 +1,7 @@
 {
   "top": "beam_partition",
   "files": [
+    "rtl/clock_gate.sv",
     "rtl/sync_bit.sv",
     "rtl/reset_sync.sv",
     "rtl/sram_512x64.sv",
@@ -39,7 +40,6 @@
   "bench": {
     "top": "imaging_engine_tb",
     "files": [
-      "rtl/clock_gate.sv",
       "rtl/reg_if.sv",
       "rtl/frame_seq.sv",
       "rtl/tracker_fir.sv",

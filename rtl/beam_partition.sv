@@ -59,6 +59,16 @@ module beam_partition (
     .rst_out_n (cross_rst_n)
   );
 
+  // CLOCK GATES
+  // Every gate opens for scan, and in test mode.
+  logic test_en;
+  logic config_clk;
+  logic pixel_clk;
+  logic slot_clk;
+  logic lane_clk;
+
+  assign test_en = scan_en | test_mode;
+
   // EAST INPUT REGISTERS
   logic        acq_start_q;
   logic        acq_abort_q;
@@ -90,6 +100,18 @@ module beam_partition (
   always_ff @(posedge clk_core) begin
     px_metal_q <= px_metal;
     px_tx_q    <= px_tx;
+  end
+
+  // The configuration word is clocked only when it comes, since every later
+  // use waits for its valid bit.
+  clock_gate u_config_gate (
+    .clk     (clk_core),
+    .enable  (cfg_valid),
+    .test_en (test_en),
+    .gclk    (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
     cfg_reg_q  <= cfg_reg;
     cfg_addr_q <= cfg_addr;
     cfg_data_q <= cfg_data;
@@ -124,6 +146,7 @@ module beam_partition (
   logic [59:0] write_data [2];
 
   sample_capture u_capture (
+    .test_en      (test_en),
     .clk_sample   (clk_sample),
     .sample_rst_n (sample_rst_n),
     .sample_data  (sample_data),
@@ -151,6 +174,7 @@ module beam_partition (
   rx_interp u_rx_interp (
     .clk         (clk_core),
     .rst_n       (core_rst_n),
+    .test_en     (test_en),
     .start       (px_start_q),
     .metal       (px_metal_q),
     .pop         (px_valid_q),
@@ -181,7 +205,21 @@ module beam_partition (
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  clock_gate u_pixel_gate (
+    .clk     (clk_core),
+    .enable  (px_valid_q),
+    .test_en (test_en),
+    .gclk    (pixel_clk)
+  );
+
+  clock_gate u_slot_gate (
+    .clk     (clk_core),
+    .enable  (px_valid_q || slot_valid),
+    .test_en (test_en),
+    .gclk    (slot_clk)
+  );
+
+  always_ff @(posedge pixel_clk) begin
     if (px_valid_q) begin
       slot_tx   <= px_tx_q;
       slot_line <= rx_line;
@@ -190,7 +228,7 @@ module beam_partition (
   end
 
   for (genvar b = 0; b < 2; b++) begin : g_slot
-    always_ff @(posedge clk_core) begin
+    always_ff @(posedge slot_clk) begin
       if (px_valid_q) begin
         slot_rx[b]     <= rx_times[32*b +: 16];
         slot_rx_odd[b] <= rx_times[32*b+16 +: 16];
@@ -201,8 +239,17 @@ module beam_partition (
   end
 
   // LANES AND RF BUFFERS
+  // Both lanes take the same pixels, so one gate clocks both pipelines.
+  logic        lane_busy [2];
   logic        lane_valid [2];
   logic [13:0] lane_sum [2];
+
+  clock_gate u_lane_gate (
+    .clk     (clk_core),
+    .enable  (lane_busy[0] || lane_busy[1]),
+    .test_en (test_en),
+    .gclk    (lane_clk)
+  );
 
   for (genvar b = 0; b < 2; b++) begin : g_lane
     logic        read_en;
@@ -212,6 +259,7 @@ module beam_partition (
     rf_buffer u_rf (
       .clk        (clk_core),
       .rst_n      (core_rst_n),
+      .test_en    (test_en),
       .write_en   (write_en),
       .write_addr (write_addr),
       .write_data (write_data[b]),
@@ -225,6 +273,7 @@ module beam_partition (
     ) u_lane (
       .clk           (clk_core),
       .rst_n         (core_rst_n),
+      .stage_clk     (lane_clk),
       .part_id       (part_id),
       .pixel_valid   (slot_valid),
       .pixel_tx      (slot_tx),
@@ -237,6 +286,7 @@ module beam_partition (
       .read_en       (read_en),
       .read_addr     (read_addr),
       .rdata         (rdata),
+      .busy          (lane_busy[b]),
       .sum_valid     (lane_valid[b]),
       .sum           (lane_sum[b])
     );

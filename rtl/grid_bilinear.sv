@@ -5,12 +5,14 @@ module grid_bilinear #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     test_en,      // scan_en | test_mode: every gate open
   input  logic                     start,
   input  logic                     metal,        // with start: rows 0..255, else 0..63
   input  logic                     step,         // advance to the next pixel; only while ready
   output logic                     read_req,
   output logic [7:0]               read_node,
   input  logic                     read_grant,
+  output logic                     node_next,    // node_data is used in the next cycle
   input  logic [16*ELEMENTS-1:0]   node_data,
   output logic                     ready,        // times hold the head pixel
   output logic [16*ELEMENTS-1:0]   times,
@@ -79,6 +81,7 @@ module grid_bilinear #(
 
   assign node_valid = return_valid[READ_LATENCY-1];
   assign node_index = return_index[READ_LATENCY-1];
+  assign node_next  = return_valid[READ_LATENCY-2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -164,6 +167,44 @@ module grid_bilinear #(
     end
   end
 
+  // CLOCK GATES
+  // The node registers are clocked only with a returned node, the row
+  // stepping only with a load or a step, and the times only in the cycle
+  // after either, when the sum they are taken from has changed.
+  logic times_due;
+  logic node_clk;
+  logic row_clk;
+  logic times_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      times_due <= 1'b0;
+    end else begin
+      times_due <= load || step;
+    end
+  end
+
+  clock_gate u_node_gate (
+    .clk     (clk),
+    .enable  (node_valid),
+    .test_en (test_en),
+    .gclk    (node_clk)
+  );
+
+  clock_gate u_row_gate (
+    .clk     (clk),
+    .enable  (load || step),
+    .test_en (test_en),
+    .gclk    (row_clk)
+  );
+
+  clock_gate u_times_gate (
+    .clk     (clk),
+    .enable  (times_due),
+    .test_en (test_en),
+    .gclk    (times_clk)
+  );
+
   // ELEMENT DATAPATHS
   for (genvar c = 0; c < ELEMENTS; c++) begin : g_element
     logic        [15:0] node;
@@ -190,7 +231,7 @@ module grid_bilinear #(
                       + (fetch_fx[0] ? {{2{difference[16]}}, difference} : 19'sd0);
     assign edge_point = $signed({2'b00, near_node}) + 18'(scaled >>> 1);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge node_clk) begin
       if (node_valid) begin
         case (node_index)
           2'd0, 2'd2: begin
@@ -210,7 +251,7 @@ module grid_bilinear #(
     end
 
     // row stepping: sum holds 16 * t
-    always_ff @(posedge clk) begin
+    always_ff @(posedge row_clk) begin
       if (load) begin
         sum     <= {{2{a_next[17]}}, a_next, 4'd0};
         slope   <= {b_next[17], b_next} - {a_next[17], a_next};
@@ -222,7 +263,7 @@ module grid_bilinear #(
 
     assign time_full = sum[23:4];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge times_clk) begin
       if (no_path) begin
         times[16*c +: 16] <= NO_PATH;
       end else if (time_full < 0) begin

@@ -337,6 +337,7 @@ module imaging_engine #(
   tx_interp u_tx_interp (
     .clk       (clk_core),
     .rst_n     (core_rst_n),
+    .test_en   (test_en),
     .start     (sweep_start),
     .metal     (sweep_metal),
     .angle     (sweep_angle),

@@ -4,6 +4,7 @@ module part_lane #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        stage_clk,      // clk, gated by the lanes' busy
   input  logic [1:0]  part_id,
   input  logic        pixel_valid,    // first cycle of a pixel; the slot holds for two
   input  logic [15:0] pixel_tx,
@@ -16,6 +17,7 @@ module part_lane #(
   output logic        read_en,
   output logic [8:0]  read_addr,
   input  logic [59:0] rdata,
+  output logic        busy,           // a stage register takes a pixel's data in this cycle
   output logic        sum_valid,
   output logic [13:0] sum
 );
@@ -65,7 +67,7 @@ module part_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     odd1     <= odd;
     frac1    <= delay[5:0];
     q1       <= delay[7:6];
@@ -102,7 +104,7 @@ module part_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     odd2    <= odd1;
     frac2   <= frac1;
     q2      <= q1;
@@ -153,7 +155,7 @@ module part_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     odd4    <= odd3;
     s0_4    <= s0;
     step4   <= 13'(s1) - 13'(s0);
@@ -182,7 +184,7 @@ module part_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     odd5    <= odd4;
     s5      <= sample5;
     weight5 <= weight4;
@@ -205,10 +207,16 @@ module part_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     odd6   <= odd5;
     value6 <= 13'(product6 >>> 7);
   end
+
+  // CLOCK GATE ENABLE
+  // The stage registers of stages 1 to 6 take their inputs only in a cycle
+  // in which a pixel's channel is in stages 0 to 5; the valid bits stay on
+  // the free clock and mark what a later stage uses.
+  assign busy = active || valid1 || valid2 || valid3 || valid4 || valid5;
 
   // STAGE 7: CHANNEL PAIR SUM
   logic signed [12:0] value_even;

@@ -2,6 +2,7 @@
 module rf_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_en,        // scan_en | test_mode: every gate open
   input  logic        write_en,
   input  logic [8:0]  write_addr,
   input  logic [59:0] write_data,
@@ -13,6 +14,7 @@ module rf_buffer (
   // PORT REGISTERS
   logic        port_en;
   logic        port_we;
+  logic        port_read;
   logic [8:0]  port_addr;
   logic [59:0] port_data;
   // bits 63:60 are written as zero and never read
@@ -22,20 +24,47 @@ module rf_buffer (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      port_en <= 1'b0;
-      port_we <= 1'b0;
+      port_en   <= 1'b0;
+      port_we   <= 1'b0;
+      port_read <= 1'b0;
     end else begin
-      port_en <= write_en || read_en;
-      port_we <= write_en;
+      port_en   <= write_en || read_en;
+      port_we   <= write_en;
+      port_read <= port_en && !port_we;
     end
   end
 
   always_ff @(posedge clk) begin
     if (write_en) begin
       port_addr <= write_addr;
-      port_data <= write_data;
     end else begin
       port_addr <= read_addr;
+    end
+  end
+
+  // CLOCK GATES
+  // The write data is clocked only with a capture write, and the read data
+  // register only in the cycle in which a read's word leaves the memory.
+  logic write_clk;
+  logic read_clk;
+
+  clock_gate u_write_gate (
+    .clk     (clk),
+    .enable  (write_en),
+    .test_en (test_en),
+    .gclk    (write_clk)
+  );
+
+  clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (port_read),
+    .test_en (test_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    if (write_en) begin
+      port_data <= write_data;
     end
   end
 
@@ -49,7 +78,7 @@ module rf_buffer (
     .rdata (ram_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     rdata <= ram_rdata[59:0];
   end
 

@@ -2,6 +2,7 @@
 module rx_interp (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_en,        // scan_en | test_mode: every gate open
   input  logic        start,
   input  logic        metal,          // with start
   input  logic        pop,            // the head pixel is taken
@@ -30,6 +31,7 @@ module rx_interp (
   logic        read_grant;
   logic [63:0] rdata_q;
   logic        rx_ready;
+  logic        node_next;
 
   // a configuration write takes the port and the read waits a cycle
   assign read_grant = !write_valid;
@@ -40,12 +42,14 @@ module rx_interp (
   ) u_walk (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_en    (test_en),
     .start      (start),
     .metal      (metal),
     .step       (pop),
     .read_req   (read_req),
     .read_node  (read_node),
     .read_grant (read_grant),
+    .node_next  (node_next),
     .node_data  (rdata_q),
     .ready      (rx_ready),
     .times      (rx_times),
@@ -72,7 +76,20 @@ module rx_interp (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The port's address and data are clocked only with a write or a read, and
+  // the read data register only in the cycle in which a node leaves the
+  // memory.
+  logic port_clk;
+  logic node_clk;
+
+  clock_gate u_port_gate (
+    .clk     (clk),
+    .enable  (write_valid || read_req),
+    .test_en (test_en),
+    .gclk    (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
     if (write_valid) begin
       port_addr  <= write_addr[10:2];
       port_data  <= write_data;
@@ -96,7 +113,14 @@ module rx_interp (
     .rdata (ram_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  clock_gate u_node_gate (
+    .clk     (clk),
+    .enable  (node_next),
+    .test_en (test_en),
+    .gclk    (node_clk)
+  );
+
+  always_ff @(posedge node_clk) begin
     rdata_q <= ram_rdata;
   end
 

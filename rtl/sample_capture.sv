@@ -1,5 +1,7 @@
 // Arming, packing and crossing of the four channels' records into the RF buffers.
 module sample_capture (
+  input  logic        test_en,        // scan_en | test_mode: every gate open
+
   // SAMPLE DOMAIN
   input  logic        clk_sample,
   input  logic        sample_rst_n,   // sample or core reset, synchronized to clk_sample
@@ -211,19 +213,45 @@ module sample_capture (
   // word 255 is completed by sample 1,023, which it repeats there.
   logic [47:0] assembly [4];
   logic [59:0] held [4];
+  logic        word_end;
+  logic        assembly_clk;
+  logic        held_clk;
+
+  // The assembly registers are clocked only with a recorded sample, and the
+  // held words only with the sample that completes a word.
+  assign word_end = count == 10'd1023 || (count[1:0] == 2'd0 && count != 10'd0);
+
+  clock_gate u_assembly_gate (
+    .clk     (clk_sample),
+    .enable  (record),
+    .test_en (test_en),
+    .gclk    (assembly_clk)
+  );
+
+  clock_gate u_held_gate (
+    .clk     (clk_sample),
+    .enable  (record && word_end),
+    .test_en (test_en),
+    .gclk    (held_clk)
+  );
 
   for (genvar c = 0; c < 4; c++) begin : g_channel
     logic [11:0] sample;
 
     assign sample = sample_data[12*c +: 12];
 
-    always_ff @(posedge clk_sample) begin
+    always_ff @(posedge held_clk) begin
       if (record) begin
         if (count == 10'd1023) begin
           held[c] <= {sample, sample, assembly[c][35:0]};
         end else if (count[1:0] == 2'd0 && count != 10'd0) begin
           held[c] <= {sample, assembly[c]};
         end
+      end
+    end
+
+    always_ff @(posedge assembly_clk) begin
+      if (record) begin
         for (int k = 0; k < 4; k++)
           if (count[1:0] == 2'(k))
             assembly[c][12*k +: 12] <= sample;

@@ -2,6 +2,7 @@
 module tx_interp (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_en,        // scan_en | test_mode: every gate open
   input  logic        start,
   input  logic        metal,          // with start
   input  logic [3:0]  angle,          // with start
@@ -51,12 +52,14 @@ module tx_interp (
   ) u_walk (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_en    (test_en),
     .start      (start),
     .metal      (metal),
     .step       (fire),
     .read_req   (read_req),
     .read_node  (read_node),
     .read_grant (1'b1),
+    .node_next  (),
     .node_data  (node),
     .ready      (ready),
     .times      (times),
