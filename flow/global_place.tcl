@@ -48,24 +48,45 @@ foreach net $synchronizer_nets {
 # beyond MEMORY_REACH of its pin would load it past the 64 fF that the
 # constraints allow. Such a register is pulled straight towards the pin
 # until it lies within that reach, and legalized with the rest. Moving it
-# any further crowds the strips in front of the memories.
+# any further crowds the strips in front of the memories. A register that
+# lies behind the edge of the memory that holds the pin is first mirrored
+# across that edge: pulled straight, it stopped on the far side of the
+# memory, and its net ran round it.
 if {[info exists ::env(MEMORY_REACH)] && $::env(MEMORY_REACH) ne ""} {
     set block [ord::get_db_block]
     set micron [$block getDbUnitsPerMicron]
     set reach [expr {$::env(MEMORY_REACH) * $micron}]
     set moved 0
+    set mirrored 0
     foreach inst [$block getInsts] {
         if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+        set outline [$inst getBBox]
         foreach iterm [$inst getITerms] {
             if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
             set pin [$iterm getBBox]
             set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
             set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+            # the memory's edge nearest the pin
+            set sides [list \
+                south [expr {$pin_y - [$outline yMin]}] north [expr {[$outline yMax] - $pin_y}] \
+                west [expr {$pin_x - [$outline xMin]}] east [expr {[$outline xMax] - $pin_x}]]
+            set side [lindex [lsort -stride 2 -index 1 -integer $sides] 0]
             foreach load [[$iterm getNet] getITerms] {
                 if {![$load isInputSignal]} continue
                 set register [$load getInst]
                 if {[[$register getMaster] isBlock]} continue
                 lassign [$register getLocation] x y
+                set behind 1
+                switch -- $side {
+                    south { if {$y > [$outline yMin]} { set y [expr {2 * [$outline yMin] - $y}] } else { set behind 0 } }
+                    north { if {$y < [$outline yMax]} { set y [expr {2 * [$outline yMax] - $y}] } else { set behind 0 } }
+                    west { if {$x > [$outline xMin]} { set x [expr {2 * [$outline xMin] - $x}] } else { set behind 0 } }
+                    east { if {$x < [$outline xMax]} { set x [expr {2 * [$outline xMax] - $x}] } else { set behind 0 } }
+                }
+                if {$behind} {
+                    $register setLocation $x $y
+                    incr mirrored
+                }
                 set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
                 if {$distance <= $reach} continue
                 set share [expr {double($reach) / $distance}]
@@ -74,6 +95,7 @@ if {[info exists ::env(MEMORY_REACH)] && $::env(MEMORY_REACH) ne ""} {
             }
         }
     }
+    puts "memory capture registers mirrored to their pins' side: $mirrored"
     puts "memory capture registers pulled within reach of their pins: $moved"
 }
 
