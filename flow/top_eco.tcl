@@ -96,7 +96,9 @@ detailed_placement
 # their clock 7 ps after their launch's, and 6 ns of setup beyond their
 # outputs. The choice reads the routed parasitics of the ECO before this
 # one, at each corner's capacitance. A register takes no more buffers than
-# its own outputs' setup beyond SKEW_ROOM allows; hold is repaired after.
+# its own outputs' setup beyond SKEW_ROOM allows, and no more than
+# SKEW_LIMIT of offset, the top's share of the flat core clock skew less
+# the balance's tolerance; hold is repaired after.
 if {[info exists ::env(RC_CORNERS)] && $::env(RC_CORNERS) ne ""} {
     foreach {corner factor} $::env(RC_CORNERS) {
         read_spef -corner $corner [string map [list .routed.spef .$corner.spef] $::env(ROUTED_SPEF)]
@@ -118,7 +120,7 @@ foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_
     if {$output eq "" || [dict exists $skewed [get_full_name $register]]} continue
     set room [expr {[get_property $output slack_max] - $::env(SKEW_ROOM)}]
     set wanted [expr {int(ceil(($::env(SKEW_SLACK) - [get_property $path slack]) / $::env(SKEW_STEP)))}]
-    set count [expr {min($wanted, int(floor($room / $::env(SKEW_STEP))))}]
+    set count [expr {min($wanted, int(floor($room / $::env(SKEW_STEP))), int(floor($::env(SKEW_LIMIT) / $::env(SKEW_STEP))))}]
     if {$count < 1} continue
     dict set skewed [get_full_name $register] [list $capture_pin $count]
 }

@@ -90,14 +90,17 @@ PORT_HOLD_MARGIN_imaging_engine := 0.15
 PARTITION_HOLD_MARGIN_imaging_engine := 0.05
 # Registers clocked before their launch on paths within SKEW_SLACK of
 # failing take a clock buffer of about SKEW_STEP, while their own outputs
-# keep SKEW_ROOM more setup.
+# keep SKEW_ROOM more setup. The offsets stay within SKEW_LIMIT, which is
+# the top's 0.25 ns share of the flat core clock skew less the clock
+# balance's 0.06 ns tolerance.
 SKEW_SLACK_imaging_engine := 0.15
 SKEW_STEP_imaging_engine := 0.10
 SKEW_ROOM_imaging_engine := 0.30
+SKEW_LIMIT_imaging_engine := 0.19
 build/imaging_engine/stamps/top_eco: FORCE build/imaging_engine/5_4_eco.odb $(imaging_engine_views)
-	@flow/stamp.sh $@ "$(imaging_engine_routed_settings) $(PORT_HOLD_MARGIN_imaging_engine) $(PARTITION_HOLD_MARGIN_imaging_engine) $(SKEW_SLACK_imaging_engine) $(SKEW_STEP_imaging_engine) $(SKEW_ROOM_imaging_engine) $(RC_CORNERS_imaging_engine) $(SHIFT_HOLD_MARGIN_imaging_engine)" build/imaging_engine/5_4_eco.odb $(imaging_engine_views) $(OPEN) flow/top_eco.tcl
+	@flow/stamp.sh $@ "$(imaging_engine_routed_settings) $(PORT_HOLD_MARGIN_imaging_engine) $(PARTITION_HOLD_MARGIN_imaging_engine) $(SKEW_SLACK_imaging_engine) $(SKEW_STEP_imaging_engine) $(SKEW_ROOM_imaging_engine) $(SKEW_LIMIT_imaging_engine) $(RC_CORNERS_imaging_engine) $(SHIFT_HOLD_MARGIN_imaging_engine)" build/imaging_engine/5_4_eco.odb $(imaging_engine_views) $(OPEN) flow/top_eco.tcl
 build/imaging_engine/5_5_top_eco.odb: build/imaging_engine/stamps/top_eco
-	$(imaging_engine_routed_env) RC_CORNERS="$(RC_CORNERS_imaging_engine)" PORT_HOLD_MARGIN=$(PORT_HOLD_MARGIN_imaging_engine) PARTITION_HOLD_MARGIN=$(PARTITION_HOLD_MARGIN_imaging_engine) SKEW_SLACK=$(SKEW_SLACK_imaging_engine) SKEW_STEP=$(SKEW_STEP_imaging_engine) SKEW_ROOM=$(SKEW_ROOM_imaging_engine) SHIFT_HOLD_MARGIN=$(SHIFT_HOLD_MARGIN_imaging_engine) ROUTED_SPEF=build/imaging_engine/5_4_eco.routed.spef STAGE_INPUT=build/imaging_engine/5_4_eco.odb STAGE_OUTPUT=build/imaging_engine/5_5_top_eco $(PNR) -log build/imaging_engine/5_5_top_eco.log flow/top_eco.tcl
+	$(imaging_engine_routed_env) RC_CORNERS="$(RC_CORNERS_imaging_engine)" PORT_HOLD_MARGIN=$(PORT_HOLD_MARGIN_imaging_engine) PARTITION_HOLD_MARGIN=$(PARTITION_HOLD_MARGIN_imaging_engine) SKEW_SLACK=$(SKEW_SLACK_imaging_engine) SKEW_STEP=$(SKEW_STEP_imaging_engine) SKEW_ROOM=$(SKEW_ROOM_imaging_engine) SKEW_LIMIT=$(SKEW_LIMIT_imaging_engine) SHIFT_HOLD_MARGIN=$(SHIFT_HOLD_MARGIN_imaging_engine) ROUTED_SPEF=build/imaging_engine/5_4_eco.routed.spef STAGE_INPUT=build/imaging_engine/5_4_eco.odb STAGE_OUTPUT=build/imaging_engine/5_5_top_eco $(PNR) -log build/imaging_engine/5_5_top_eco.log flow/top_eco.tcl
 
 # SIZING ON SIGN-OFF'S PARASITICS
 # The router's timer reads the top's last setup path and one long net up to
