@@ -210,6 +210,46 @@ unit, the tracker) put their datapath registers behind ``clock_gate``
 instances, one for each register group, that open while the group is busy.
 Control registers stay on the free-running clock.
 
+Every gate takes ``scan_en | test_mode`` as its test enable, so all gated
+registers are clocked in shift and in test mode. A register that had a load
+condition keeps it inside its process, so an open gate changes nothing. The
+lane pipeline and the read data registers load in every cycle their gate is
+open, and their valid bits, which stay on the free clock, mark what a later
+stage uses.
+
+In the partition, 1,610 of the 1,876 registers of the RTL sit behind fifteen
+gates (1,595 of 1,858 once synthesis has merged the equal stage registers of
+the two lanes):
+
+========================= ================================= ========= =============================== ======================================
+group                     gate                              registers enable                          the data is used
+========================= ================================= ========= =============================== ======================================
+lane pipeline, stages 1-6 ``u_lane_gate`` (both lanes)      264       a lane's ``busy``: its stage 0  by the next stage, while its valid bit
+                                                                      or ``valid1`` to ``valid5``     is set
+RF write data             ``u_rf.u_write_gate`` (each RF)   60 + 60   ``write_en``                    by the memory write one cycle later
+RF read data              ``u_rf.u_read_gate`` (each RF)    60 + 60   ``port_read``: a read's word    in stage 3 of the lane (``valid3``)
+                                                                      leaves the memory
+grid port                 ``u_rx_interp.u_port_gate``       29        ``write_valid || read_req``     by the grid memory one cycle later
+grid read data            ``u_rx_interp.u_node_gate``       64        ``node_next``: a granted read's in the walker's next cycle
+                                                                      node leaves the memory          (``node_valid``)
+grid node registers       ``u_walk.u_node_gate``            220       ``node_valid``                  at the next segment load
+row stepping              ``u_walk.u_row_gate``             176       ``load || step``                by the times registers
+receive times             ``u_walk.u_times_gate``           64        ``times_due``: a load or step   by the pixel slot while ``ready``
+                                                                      in the cycle before
+pixel slot                ``u_pixel_gate``                  29        ``px_valid_q``                  by the lanes while ``slot_valid``
+receive-time slot         ``u_slot_gate``                   64        ``px_valid_q || slot_valid``    by the lanes in the slot's two cycles
+configuration word        ``u_config_gate``                 28        ``cfg_valid``                   while ``cfg_valid_q`` is set
+sample assembly           ``u_capture.u_assembly_gate``     192       ``record``                      by the held words
+held words                ``u_capture.u_held_gate``         240       ``record && word_end``          by the RF writes after the toggle
+========================= ================================= ========= =============================== ======================================
+
+The weights, the aperture, the valid bits, the RF and grid port control,
+the walker's control and the arming and crossing logic stay on the free
+clock. The weights were tried behind a gate too: their reset, held from time
+zero, then never reached them in the simulator, since the gate's latch is
+not yet open. At the top, the transmit grid's walker (``u_tx_interp.u_walk``)
+has the node, row and times gates of the same module.
+
 Ray-marcher schedule and cycle budget
 -------------------------------------
 

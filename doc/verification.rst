@@ -405,6 +405,7 @@ beam_partition  22 of 30       9 of 20        bench of 5cb22ce
 beam_partition  25 of 30       16 of 20       with the partition bench of 5b26dd4
 beam_partition  26 of 30       17 of 20       with the partition bench of b768876
 beam_partition  26 of 30       17 of 20       release run of commit fe577a5 (whole sign-off)
+beam_partition  26 of 30       17 of 20       clock-gated RTL of 049fc37 (``--only mutants``)
 =============== ============== ============== ==========================================
 
 The top still misses its bar of 26 of 30, by one. The rows of 54d9e6b and
@@ -523,8 +524,8 @@ top 3       ``odd3`` stuck low in a lane of partition 2      The pair sum is sti
                                                              proves it equivalent on 54d9e6b; on the
                                                              current top its proof ends undecided.
 top 15,     a synchronizer stage or a valid bit that is      With the clocks stopped such a register
-top 21,     never reset                                      keeps its value while the reset is
-part 8                                                       asserted, where a reset register clears at
+top 21,     never reset (in the partition on the gated RTL:  keeps its value while the reset is
+partition   ``sync_bit.sv:14``, ``u_capture.u_busy.stage1``) asserted, where a reset register clears at
                                                              once. The clocks must then run for the
                                                              reset's minimum length, and the register
                                                              takes its input's reset value, which the
@@ -552,37 +553,57 @@ top 16      the tracker's fit count is never reset           It is cleared when 
                                                              also keeps its count through a reset, with
                                                              the clocks stopped or running, for the
                                                              same reason unseen.
-part 2      ``test_mode`` selection of the capture's cross   In test mode the core end of the crossings
-            reset                                            then leaves reset two core cycles after
+partition   ``reset_sync.sv:23``, ``test_mode`` stuck at 0   In test mode the core end of the crossings
+            in the selection of the capture's cross reset    then leaves reset two core cycles after
                                                              the ports. Both ends are cleared by the
                                                              same reset, and the sample end needs at
                                                              least two sample periods after a release
                                                              before any flag that crosses can change,
                                                              so the longer hold is never seen. The
                                                              capture run's test-mode cases pass with it.
-part 12     the sample end never leaves the ready state      The capture disarms about five sample
+partition   ``sample_capture.sv:194``, the case match of     The capture disarms about five sample
+            ``if (record)`` stuck at 0: the sample end never
+            leaves the ready state
                                                              periods after sample 1,023, before a further
                                                              word could complete at the stated clock
                                                              rates.
-part 91     the sweep's last pixel never found               The walker then wraps to line 0 after the
+partition   ``grid_bilinear.sv:130``, ``head_row ==          The walker then wraps to line 0 after the
+            last_row`` stuck at 0 in ``head_last``: the
+            sweep's last pixel never found
                                                              last pixel with no segment loaded, and the
                                                              next ``px_start`` clears it. Only pixels
                                                              beyond the sweep's count would show it,
                                                              which the interface document forbids and
                                                              the RTL's own assertion flags.
-part 24,    RF reads between pixels, and the channel-pair    Change only ``psum_data`` between valid
-part 104    register loaded between pixels                   pixels, as for top 3. Between beats the
+partition   ``part_lane.sv:47``, ``active`` stuck at 1 in    Change only ``psum_data`` between valid
+            ``active && inrange`` of lane 1: RF reads        pixels, as for top 3. Between beats the
+            between pixels
                                                              lanes go on computing on the held pixel
                                                              and the last RF word read, so the bus
                                                              holds no value worth a rule, and the
                                                              interface document says to ignore it
-                                                             there. A rule that shows these mutants,
+                                                             there. A rule that shows this mutant,
                                                              such as holding the last beat, would need
-                                                             an RTL change, and the RTL is frozen.
-part 105    the walker fetches past the last segment         Only reads after the sweep's last pixel,
+                                                             the lanes to hold their sum between
+                                                             pixels, which the RTL does not do.
+partition   ``grid_bilinear.sv:118``, ``fetch_k !=           Only reads after the sweep's last pixel,
+            last_k`` stuck at 1 in ``filling``: the walker
+            fetches past the last segment
                                                              whose data no output uses. A grid write
                                                              still takes the port first. Only a pixel
                                                              beyond the sweep's count would use them.
+partition   ``beam_partition.sv:70``, ``test_mode`` stuck at This opens every clock gate. The lanes then
+            1 in ``scan_en | test_mode``, the test enable of compute in cycles without a pixel, which
+            every gate                                       changes ``psum_data`` only where
+                                                             ``psum_valid`` is low, and the interface
+                                                             document leaves the bus undefined there.
+                                                             A rule for ``psum_data`` while
+                                                             ``psum_valid`` is low (for example that it
+                                                             holds) would catch it, or a check of clock
+                                                             activity, which only the power check
+                                                             gives. The bench is locked, so that rule
+                                                             is not added, and the survivor stays a
+                                                             listed weakness.
 =========== ================================================ ==========================================
 
 The two control survivors of the top, whose draw passes:
