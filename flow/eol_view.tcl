@@ -21,9 +21,19 @@ read_spef $::env(SPEF)
 #      steps away from its first point come from the cells that meet the
 #      input transition and the load.
 #
+# The timer writes a clock-to-output arc's late group as its early group
+# moved by one amount, and that amount reads above the level's own spread
+# between its latest and earliest arrival, even with no derate set: by 0.2 ps
+# on a lone flop and by 0.6 to 10 ps on the top's outputs, growing with the
+# delay of the path and with the coupled capacitance of its long nets. So
+# for these arcs step 1 holds the early group's first entry to the level's
+# earliest figure, and the late group must be the early table moved by one
+# amount, and no shorter than the level's latest figure. Step 2 takes only
+# the late table's steps, never its first entry.
+#
 # Transition tables are left as they are, as the derates change no slew. The
 # script stops on any delay arc of another kind, on a figure it cannot find,
-# and on a first entry that differs from the level's own figure.
+# and on a table that fails step 1.
 
 set eol_tolerance 0.005
 
@@ -226,6 +236,8 @@ set pin_cap ""
 set group ""
 set scaled 0
 set worst_match 0.0
+set worst_late_move 0.0
+set worst_late_arc none
 set i 0
 set n [llength $lines]
 while {$i < $n} {
@@ -310,10 +322,33 @@ while {$i < $n} {
                 error "end-of-life view: table $tmpl of $key starts its $variable axis at $axis_start, not $expected"
             }
         }
-        set match [expr {abs($first - $nominal($key))}]
-        if {$match > $worst_match} { set worst_match $match }
-        if {$match > $eol_tolerance} {
-            error "end-of-life view: arc $key starts at $first in the written view, against $nominal($key) in the level's own timing"
+        if {[string match "tree,*" $key] || $side eq "early"} {
+            set match [expr {abs($first - $nominal($key))}]
+            if {$match > $worst_match} { set worst_match $match }
+            if {$match > $eol_tolerance} {
+                error "end-of-life view: arc $key starts at $first in the written view, against $nominal($key) in the level's own timing"
+            }
+            set early_rows($key) $rows
+        } else {
+            set early_key [string range $key 0 end-4]early
+            if {![info exists early_rows($early_key)]} {
+                error "end-of-life view: the late group of $key comes before its early group"
+            }
+            set late_entries [concat {*}$rows]
+            set early_entries [concat {*}$early_rows($early_key)]
+            if {[llength $late_entries] != [llength $early_entries]} {
+                error "end-of-life view: the late and early tables of $key differ in size"
+            }
+            set moves [lsort -real [lmap v $late_entries e $early_entries { expr {$v - $e} }]]
+            set spread [expr {[lindex $moves end] - [lindex $moves 0]}]
+            if {$spread > $eol_tolerance} {
+                error "end-of-life view: the late table of $key is not its early table moved by one amount (spread [format %.5f $spread] ns)"
+            }
+            if {$first < $nominal($key) - $eol_tolerance} {
+                error "end-of-life view: arc $key starts at $first in the written view, shorter than $nominal($key) in the level's own timing"
+            }
+            set move [expr {$first - $nominal($key)}]
+            if {$move > $worst_late_move} { set worst_late_move $move; set worst_late_arc $key }
         }
         set k $eol_step($side)
         set new_rows {}
@@ -344,4 +379,5 @@ set out [open $::env(STAGE_OUTPUT).lib w]
 puts -nonewline $out [join $out_lines \n]
 close $out
 file delete $raw_view
-puts "end-of-life view: derated $scaled delay tables; the written view's first entries were within [format %.4f $worst_match] ns of the level's own timing"
+puts "end-of-life view: derated $scaled delay tables; the written view's early and clock tree first entries were within [format %.4f $worst_match] ns of the level's own timing"
+puts "end-of-life view: the written late groups started up to [format %.4f $worst_late_move] ns after the level's own latest figures ($worst_late_arc), not taken into the view"
