@@ -37,7 +37,7 @@ target                    what is checked                  limit
                           the stitched netlists            step, data intact
 ``checks-control``        RTL and netlists from x in four  no control output unknown after reset
                           states
-``checks-eol-views``      each level's end-of-life view    every figure within 0.010 ns of the
+``checks-eol-views``      each level's end-of-life view    every figure within 0.005 ns of the
                           against the level's own          level's own
                           end-of-life timing
 ``checks-scan-data``      the top's scan flops in the      every scan enable held at 0 by the
@@ -196,9 +196,13 @@ The figures are the setup and hold requirement of an input against its
 clock, the latest and earliest clock-to-output time of an output, and the
 earliest and latest clock latency with the partitions' own latency added.
 The ports were picked from each level's longest input-to-register and
-register-to-output arcs in its slow view, one or two a clock. Neither level
-has a path from an input to an output. Every figure of the level must come back from the view within
-0.010 ns.
+register-to-output arcs in its slow view, one or two a clock. At the top,
+``scan_out[11]`` is also checked: its path from the last flop of chain 11
+crosses the top on two long nets, and it is the arc on which the timer's
+written late group reads furthest from the level's own timing. Neither level
+has a path from an input to an output. Every figure of the level must come
+back from the view within 0.005 ns, the same tolerance that the view's own
+script holds the written arcs to.
 
 The bad input is the partition's slow view in place of its end-of-life view.
 The check named the short late figures, among them ``acq_ready`` at the first

@@ -167,8 +167,8 @@ checks-scan-data:
 EOL_CONDITIONS := table_start 0 0 loaded 0.2 0.05
 EOL_PATHS_beam_partition := input sample_valid clk_sample input acq_abort clk_core output acq_ready clk_core clock clk_core clk_core
 EOL_PATHS_imaging_engine := input sample_data[68] clk_sample input line_ready clk_core output shot_angle[0] clk_core \
-    output reg_rdata[4] clk_reg clock clk_core clk_core
-EOL_TOLERANCE_NS := 0.010
+    output scan_out[11] clk_core output reg_rdata[4] clk_reg clock clk_core clk_core
+EOL_TOLERANCE_NS := 0.005
 check_eol_view = $(or $(CHECK_EOL_VIEW_$(1)),build/$(1)/views/$(1)_eol_slow.lib)
 define eol_view_sessions
 build/checks/eol_views/$(1)-level.txt: FORCE
