@@ -43,6 +43,11 @@ PLACED_imaging_engine := build/imaging_engine/3_1_scan_chains.odb
 PLACE_DENSITY_beam_partition := 0.62
 PLACE_DENSITY_imaging_engine := 0.50
 
+# The partition's placer keeps none of the buffers that its timing repair
+# adds, about 19,700 um2 on the gated partition, more than the repairs after
+# placement add back.
+PLACE_KEEP_REPAIR_beam_partition := 0
+
 GRADE := constraints/long_life_grade.tcl
 PYTHON_EXE ?= python3
 OPEN := flow/open.tcl flow/save.tcl
@@ -105,12 +110,14 @@ $(eval $(call level_stages,beam_partition))
 
 # PARTITION SCAN CHAINS
 # Two chains stitched by location after global placement. The chain order
-# is written for the scan shift simulation.
+# is written for the scan shift simulation. Registers that drive an output
+# port are first pulled to within OUTPUT_REACH um of it.
 SCAN_CHAINS := build/beam_partition/scan_chains.tsv
+OUTPUT_REACH_beam_partition := 150
 build/beam_partition/stamps/scan_chains: FORCE build/beam_partition/3_1_global_place.odb
-	@flow/stamp.sh $@ "$(beam_partition_settings)" build/beam_partition/3_1_global_place.odb $(OPEN) flow/beam_partition/scan_chains.tcl
+	@flow/stamp.sh $@ "$(beam_partition_settings) $(OUTPUT_REACH_beam_partition)" build/beam_partition/3_1_global_place.odb $(OPEN) flow/beam_partition/scan_chains.tcl
 build/beam_partition/3_1_scan_chains.odb: build/beam_partition/stamps/scan_chains
-	$(beam_partition_env) SCAN_CHAINS=$(SCAN_CHAINS) STAGE_INPUT=build/beam_partition/3_1_global_place.odb STAGE_OUTPUT=build/beam_partition/3_1_scan_chains $(PNR) -log build/beam_partition/3_1_scan_chains.log flow/beam_partition/scan_chains.tcl
+	$(beam_partition_env) OUTPUT_REACH=$(OUTPUT_REACH_beam_partition) SCAN_CHAINS=$(SCAN_CHAINS) STAGE_INPUT=build/beam_partition/3_1_global_place.odb STAGE_OUTPUT=build/beam_partition/3_1_scan_chains $(PNR) -log build/beam_partition/3_1_scan_chains.log flow/beam_partition/scan_chains.tcl
 
 # STAGES AFTER PLACEMENT
 # From the clock tree on, every stage times the slow and the fast corner

@@ -3,16 +3,63 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
+# OUTPUT REGISTERS
+# The placer puts a register that drives an output port beside the logic
+# that feeds it, up to 1,265 um from its port (acq_ready), and its wire out
+# then reaches the port through a string of small repair buffers, which the
+# timing view reads apart from the level's own timing. Such a register is
+# pulled straight towards its port until it lies within OUTPUT_REACH, and
+# detailed placement legalizes it with the rest. The chains below are
+# stitched on the pulled places.
+set reach [expr {$::env(OUTPUT_REACH) * $micron}]
+set pulled 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set net [$bterm getNet]
+    set register NULL
+    while {$net ne "NULL" && $register eq "NULL"} {
+        set next NULL
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[$inst findITerm CLK] ne "NULL"} {
+                set register $inst
+            } elseif {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+                set next [[$inst findITerm A] getNet]
+            }
+        }
+        set net $next
+    }
+    if {$register eq "NULL"} continue
+    lassign [$register getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance <= $reach} continue
+    set share [expr {double($reach) / $distance}]
+    $register setLocation [expr {round($pin_x + ($x - $pin_x) * $share)}] [expr {round($pin_y + ($y - $pin_y) * $share)}]
+    puts "[$register getName]: pulled from [format %.0f [expr {$distance / double($micron)}]] um to within $::env(OUTPUT_REACH) um of [$bterm getName]"
+    incr pulled
+}
+puts "output registers pulled towards their ports: $pulled"
+
 # CLOCK OF A NET
-# The port that a net comes from, back through buffers and inverters.
+# The port that a net comes from, back through buffers, inverters and
+# clock gates.
 proc source_port {net} {
     while {$net ne "NULL"} {
         foreach bterm [$net getBTerms] { return [$bterm getName] }
         set next NULL
         foreach iterm [$net getITerms] {
             if {![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+                set next [[$inst findITerm CLK] getNet]
+                break
+            }
             set inputs {}
-            foreach pin [[$iterm getInst] getITerms] {
+            foreach pin [$inst getITerms] {
                 if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} { lappend inputs [$pin getNet] }
             }
             if {[llength $inputs] == 1} { set next [lindex $inputs 0] }
@@ -195,5 +242,80 @@ foreach chain {0 1} order $orders {
     puts "scan chain $chain: $position flops, $lockups lockup latches"
 }
 close $listing
+
+# SCAN ENABLE TREE
+# The scan enable reaches every flop's scan enable and the clock gates' test
+# enable, 1,859 loads. Left to repair, it became a string of up to 27
+# buffers, and its path to the sample clock's held words missed their 8 ns
+# bound by 0.66 ns on the routed partition. It takes a tree instead, built
+# bottom up. The loads of a level are cut across the longer side of their
+# box into groups of a level's size, and a buffer at the middle of each
+# group drives it. A group of 8 scan enables alone takes 35 fF of the
+# 51 fF that repair leaves a net, so the scan enables go in groups of 6
+# behind sg13g2_buf_1, and the levels above in groups of 4. The buffers of
+# one level are the loads of the next, up to a single root. The root
+# stands beside the port, which would otherwise drive 163 fF of wire to the
+# middle of the partition. The gate that makes the clock gates' test enable
+# is not a scan enable: it hangs on the root, and the clock tree stage
+# places it among the gates. Repair may size and rebuild the tree: kept as
+# built, it could only be buffered around, which cost more cells for less
+# slack on the path to the held words.
+set enable_net [[$block findBTerm scan_en] getNet]
+proc groups {loads size} {
+    if {[llength $loads] <= $size} { return [list $loads] }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -real -index $axis $loads]
+    set count [expr {([llength $sorted] + $size - 1) / $size}]
+    set first [expr {$size * ($count / 2)}]
+    return [concat [groups [lrange $sorted 0 [expr {$first - 1}]] $size] [groups [lrange $sorted $first end] $size]]
+}
+set level_loads {}
+set other_loads {}
+foreach iterm [$enable_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[[$iterm getMTerm] getName] ne "SCE"} {
+        lappend other_loads $iterm
+        continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    lappend level_loads [list $iterm $x $y]
+}
+set tree_cells {}
+set level 0
+while {[llength $level_loads] > 1} {
+    incr level
+    set master [$db findMaster [lindex {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} [expr {min($level, 4) - 1}]]]
+    set next {}
+    foreach group [groups $level_loads [expr {$level == 1 ? 6 : 4}]] {
+        set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+        set name scan_en_tree_${level}_[llength $tree_cells]
+        set buffer [odb::dbInst_create $block $master $name]
+        set net [odb::dbNet_create $block ${name}_out]
+        foreach load $group {
+            set iterm [lindex $load 0]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        [$buffer findITerm X] connect $net
+        [$buffer findITerm A] connect $enable_net
+        place_beside $buffer [expr {round($x)}] [expr {round($y)}]
+        lappend tree_cells $name
+        lappend next [list [$buffer findITerm A] $x $y]
+    }
+    set level_loads $next
+}
+set root [$block findInst [lindex $tree_cells end]]
+set pin_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+set core [$block getCoreArea]
+place_beside $root [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [[$root getMaster] getWidth])}] \
+    [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [[$root getMaster] getHeight])}]
+foreach iterm $other_loads {
+    $iterm disconnect
+    $iterm connect [[$root findITerm X] getNet]
+}
+puts "scan enable tree: [llength $tree_cells] buffers in $level levels, root beside the port, [llength $other_loads] other loads on the root"
 
 source flow/save.tcl
