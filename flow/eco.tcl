@@ -36,7 +36,120 @@ proc cell_state {} {
 set before [cell_state]
 remove_fillers
 global_route -start_incremental
-source flow/repair.tcl
+
+# CLOCK BALANCE
+# A level that names CLOCK_BALANCE_WINDOW balances its clock trees here, on
+# the extracted wires and before any other change. Each tree is walked from
+# its pin, without derates. A branch whose sinks all lie more than the
+# window below the latest sink gets one cell ahead of its first cell, the
+# smallest of CLOCK_BALANCE_CELLS that lifts its earliest sink to that
+# floor, or the largest that keeps it below the latest sink. A cell that
+# takes the branch's last sink past the latest one is taken out again and
+# the branch's own branches are tried instead. The latest sink sets the
+# level's latency and is never moved. A sink is a register or memory clock
+# pin.
+if {[info exists ::env(CLOCK_BALANCE_WINDOW)] && $::env(CLOCK_BALANCE_WINDOW) ne ""} {
+    source flow/clock_nets.tcl
+    record_clock_wires
+    unset_timing_derate
+    proc arrivals {iterms} {
+        return [lmap iterm $iterms {get_property [get_pins [$iterm getName]] arrival_max_rise}]
+    }
+    proc lift_branch {iterm floor latest} {
+        set block [ord::get_db_block]
+        set sinks [clock_sinks [net_below $iterm]]
+        set early [tcl::mathfunc::min {*}[arrivals $sinks]]
+        set inst [$iterm getInst]
+        set name clock_balance_[incr ::balance_count]
+        set cell [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::env(CLOCK_BALANCE_CELLS) 0]] $name]
+        set net [$iterm getNet]
+        set output [odb::dbNet_create $block ${name}_net]
+        $output setSigType CLOCK
+        $iterm disconnect
+        [cell_input $cell] connect $net
+        [cell_output $cell] connect $output
+        $iterm connect $output
+        $cell setLocation {*}[$inst getLocation]
+        $cell setPlacementStatus PLACED
+        set best {}
+        foreach master $::env(CLOCK_BALANCE_CELLS) {
+            $cell swapMaster [[ord::get_db] findMaster $master]
+            set times [arrivals $sinks]
+            set low [tcl::mathfunc::min {*}$times]
+            set high [tcl::mathfunc::max {*}$times]
+            if {$high > $latest} continue
+            if {![llength $best] || $low > [lindex $best 1]} { set best [list $master $low $high] }
+            if {$low >= $floor} break
+        }
+        if {![llength $best]} {
+            $iterm disconnect
+            odb::dbInst_destroy $cell
+            odb::dbNet_destroy $output
+            $iterm connect $net
+            return 0
+        }
+        lassign $best master low high
+        $cell swapMaster [[ord::get_db] findMaster $master]
+        puts [format "  %s: %s ahead of %s, %d sinks from %.3f to %.3f ns" [[$iterm getInst] getName] $master [$inst getName] [llength $sinks] $early $low]
+        return 1
+    }
+    proc balance_net {net floor latest window} {
+        set added 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set below [net_below $iterm]
+            if {$below eq "NULL"} continue
+            set sinks [clock_sinks $below]
+            if {![llength $sinks]} continue
+            set times [arrivals $sinks]
+            set low [tcl::mathfunc::min {*}$times]
+            set high [tcl::mathfunc::max {*}$times]
+            if {$low >= $floor} continue
+            if {$high < $floor && $high - $low <= $window && [lift_branch $iterm $floor $latest]} {
+                incr added
+                continue
+            }
+            incr added [balance_net $below $floor $latest $window]
+        }
+        return $added
+    }
+    set balance_count 0
+    set window $::env(CLOCK_BALANCE_WINDOW)
+    foreach net [clock_port_nets] {
+        set times [arrivals [clock_sinks $net]]
+        set latest [tcl::mathfunc::max {*}$times]
+        sink_spread $net "before balance"
+        set added [balance_net $net [expr {$latest - $window}] $latest $window]
+        puts "[$net getName]: $added cells ahead of early branches"
+        sink_spread $net "after balance"
+    }
+}
+
+# CLOCK NETS ON EXTRACTED WIRES
+# A level that names ECO_CLOCK_LOAD splits once more every clock net whose
+# extracted load, times sign-off's factor for the slow corner, is over it.
+# The nets that a split changes are judged again on their estimates times
+# ECO_CLOCK_ESTIMATE.
+if {[info exists ::env(ECO_CLOCK_LOAD)] && $::env(ECO_CLOCK_LOAD) ne ""} {
+    source flow/clock_nets.tcl
+    set clock_split_count 0
+    puts "clock nets split on extracted wires: [split_clock_nets clk_eco_split $::env(ECO_CLOCK_LOAD) $::env(ECO_CLOCK_FACTOR) 0 $::env(ECO_CLOCK_ESTIMATE)]"
+}
+read_sdc $::env(SDC)
+
+# REPAIR
+# A level that names ECO_HOLD_MARGIN repairs hold here only at the ends
+# that miss that margin: padding every end near the margin took 184 to 320
+# hold buffers for 1 to 14 ends that missed. The margin covers the
+# memories' steep hold tables too, so their clock pins take no more.
+if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
+    source tools/route_hooks.tcl
+    repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+    repair_missed_holds $::env(ECO_HOLD_MARGIN)
+} else {
+    source flow/repair.tcl
+}
 detailed_placement
 global_route -end_incremental
 set after [cell_state]

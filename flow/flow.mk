@@ -141,15 +141,23 @@ TREE_beam_partition := build/beam_partition/4_1_clock_tree.odb
 CLOCK_TREE_SCRIPT_beam_partition := flow/clock_tree.tcl
 GLOBAL_ROUTE_SCRIPT_beam_partition := flow/global_route.tcl
 
-# Clock tree settings. Leaf clusters of 7 leave room for a memory's clock pin
-# under the kit's fanout limit of 8, and the tree is built to 80% of the
-# design's load limit of 64 fF.
-CTS_CLUSTER_SIZE_beam_partition := 7
+# Clock tree settings. Each memory takes a clock cell of its own, so leaf
+# clusters take 8 registers, the kit's fanout limit. The tree is built of
+# sg13g2_inv_4 to 80% of the design's load limit of 64 fF, and its levels
+# that clock 80% of the core clock's registers or more take sg13g2_inv_8.
+# A clock net over the load or the fanout limit is split afterwards, and a
+# far single load gets a repeater halfway.
+CTS_CLUSTER_SIZE_beam_partition := 8
 CTS_MAX_SKEW_beam_partition := 0.15
 CTS_MAX_SLEW_beam_partition := 0.2
 CTS_BUFFER_DISTANCE_beam_partition := 200
 CTS_MAX_LOAD_beam_partition := 0.051
-CTS_CELLS_beam_partition := sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4
+CTS_CELLS_beam_partition := sg13g2_inv_4
+CTS_WIDE_CELL_beam_partition := sg13g2_inv_8
+CTS_WIDE_SHARE_beam_partition := 0.8
+CTS_MAX_FANOUT_beam_partition := 8
+CTS_REPEATER_beam_partition := sg13g2_buf_8
+CLOCK_TREE_FILES_beam_partition := flow/clock_nets.tcl
 MEMORY_CLOCK_SLEW_beam_partition := 0.25
 TRUNK_LAYERS_beam_partition := Metal4-Metal5
 
@@ -167,15 +175,29 @@ SLEW_MARGIN_beam_partition := 10
 ECO_SETUP_MARGIN_beam_partition := 0.25
 ECO_CAP_MARGIN_beam_partition := 10
 
+# The ECO balances the clock trees on the extracted wires to a window of
+# 0.30 ns below the latest sink, with the cells below in order of delay.
+# It then splits each clock net whose extracted load, times sign-off's 1.12
+# at the slow corner, is over 57 fF, and repairs hold only at the ends that
+# miss 0.1 ns.
+CLOCK_BALANCE_WINDOW_beam_partition := 0.30
+CLOCK_BALANCE_CELLS_beam_partition := sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+ECO_CLOCK_LOAD_beam_partition := 0.057
+ECO_CLOCK_FACTOR_beam_partition := 1.12
+ECO_CLOCK_ESTIMATE_beam_partition := 1.4
+ECO_HOLD_MARGIN_beam_partition := 0.1
+ECO_FILES_beam_partition := flow/clock_nets.tcl tools/route_hooks.tcl
+
 define routed_stages
-$(1)_routed_settings = $$($(1)_settings) $$(LIBERTY_FAST_$(1)) $$(CTS_CLUSTER_SIZE_$(1)) $$(CTS_MAX_SKEW_$(1)) $$(CTS_MAX_SLEW_$(1)) $$(CTS_BUFFER_DISTANCE_$(1)) $$(CTS_MAX_LOAD_$(1)) $$(CTS_CELLS_$(1)) $$(TRUNK_LAYERS_$(1)) $$(MEMORY_CLOCK_SLEW_$(1)) $$(SETUP_MARGIN_$(1)) $$(HOLD_MARGIN_$(1)) $$(MEMORY_HOLD_MARGIN_$(1)) $$(CAP_MARGIN_$(1)) $$(SLEW_MARGIN_$(1))$$(if $$(HOLD_DONT_USE_$(1)), $$(HOLD_DONT_USE_$(1)))
+$(1)_routed_settings = $$($(1)_settings) $$(LIBERTY_FAST_$(1)) $$(CTS_CLUSTER_SIZE_$(1)) $$(CTS_MAX_SKEW_$(1)) $$(CTS_MAX_SLEW_$(1)) $$(CTS_BUFFER_DISTANCE_$(1)) $$(CTS_MAX_LOAD_$(1)) $$(CTS_CELLS_$(1)) $$(TRUNK_LAYERS_$(1)) $$(MEMORY_CLOCK_SLEW_$(1)) $$(SETUP_MARGIN_$(1)) $$(HOLD_MARGIN_$(1)) $$(MEMORY_HOLD_MARGIN_$(1)) $$(CAP_MARGIN_$(1)) $$(SLEW_MARGIN_$(1))$$(if $$(HOLD_DONT_USE_$(1)), $$(HOLD_DONT_USE_$(1)))$$(if $$(CTS_WIDE_CELL_$(1)), $$(CTS_WIDE_CELL_$(1)) $$(CTS_WIDE_SHARE_$(1)) $$(CTS_MAX_FANOUT_$(1)) $$(CTS_REPEATER_$(1)))
 $(1)_routed_env = $$($(1)_env) LIBERTY_FAST="$$(LIBERTY_FAST_$(1))" SIGNOFF_MODE=eol SIGNOFF_ROLE=slow \
     CTS_CLUSTER_SIZE=$$(CTS_CLUSTER_SIZE_$(1)) CTS_MAX_SKEW=$$(CTS_MAX_SKEW_$(1)) CTS_MAX_SLEW=$$(CTS_MAX_SLEW_$(1)) CTS_BUFFER_DISTANCE=$$(CTS_BUFFER_DISTANCE_$(1)) CTS_MAX_LOAD=$$(CTS_MAX_LOAD_$(1)) CTS_CELLS="$$(CTS_CELLS_$(1))" \
     TRUNK_LAYERS=$$(TRUNK_LAYERS_$(1)) MEMORY_CLOCK_SLEW=$$(MEMORY_CLOCK_SLEW_$(1)) SETUP_MARGIN=$$(SETUP_MARGIN_$(1)) HOLD_MARGIN=$$(HOLD_MARGIN_$(1)) \
-    MEMORY_HOLD_MARGIN=$$(MEMORY_HOLD_MARGIN_$(1)) CAP_MARGIN=$$(CAP_MARGIN_$(1)) SLEW_MARGIN=$$(SLEW_MARGIN_$(1)) HOLD_DONT_USE="$$(HOLD_DONT_USE_$(1))"
+    MEMORY_HOLD_MARGIN=$$(MEMORY_HOLD_MARGIN_$(1)) CAP_MARGIN=$$(CAP_MARGIN_$(1)) SLEW_MARGIN=$$(SLEW_MARGIN_$(1)) HOLD_DONT_USE="$$(HOLD_DONT_USE_$(1))" \
+    CTS_WIDE_CELL=$$(CTS_WIDE_CELL_$(1)) CTS_WIDE_SHARE=$$(CTS_WIDE_SHARE_$(1)) CTS_MAX_FANOUT=$$(CTS_MAX_FANOUT_$(1)) CTS_REPEATER=$$(CTS_REPEATER_$(1))
 
 build/$(1)/stamps/clock_tree: FORCE build/$(1)/3_2_detail_place.odb $$($(1)_views)
-	@flow/stamp.sh $$@ "$$($(1)_routed_settings)" build/$(1)/3_2_detail_place.odb $$($(1)_views) $$(OPEN) $$(CLOCK_TREE_SCRIPT_$(1)) flow/repair.tcl constraints/$(1).sdc $$(GRADE)
+	@flow/stamp.sh $$@ "$$($(1)_routed_settings)" build/$(1)/3_2_detail_place.odb $$($(1)_views) $$(OPEN) $$(CLOCK_TREE_SCRIPT_$(1)) $$(CLOCK_TREE_FILES_$(1)) flow/repair.tcl constraints/$(1).sdc $$(GRADE)
 build/$(1)/4_1_clock_tree.odb: build/$(1)/stamps/clock_tree
 	$$($(1)_routed_env) STAGE_INPUT=build/$(1)/3_2_detail_place.odb STAGE_OUTPUT=build/$(1)/4_1_clock_tree $$(PNR) -log build/$(1)/4_1_clock_tree.log $$(CLOCK_TREE_SCRIPT_$(1))
 
@@ -195,9 +217,11 @@ build/$(1)/5_3_fill.odb: build/$(1)/stamps/fill
 	$$($(1)_routed_env) STAGE_INPUT=build/$(1)/5_2_detail_route.odb STAGE_OUTPUT=build/$(1)/5_3_fill $$(PNR) -log build/$(1)/5_3_fill.log flow/fill.tcl
 
 build/$(1)/stamps/eco: FORCE build/$(1)/5_3_fill.odb $$($(1)_views)
-	@flow/stamp.sh $$@ "$$($(1)_routed_settings) $$(ECO_SETUP_MARGIN_$(1)) $$(ECO_CAP_MARGIN_$(1))$$(if $$(RC_CORNERS_$(1)), $$(RC_CORNERS_$(1)))" build/$(1)/5_3_fill.odb $$($(1)_views) $$(OPEN) flow/eco.tcl flow/repair.tcl constraints/$(1).sdc $$(GRADE)$$(if $$(RC_CORNERS_$(1)), flow/spef_corner.py)
+	@flow/stamp.sh $$@ "$$($(1)_routed_settings) $$(ECO_SETUP_MARGIN_$(1)) $$(ECO_CAP_MARGIN_$(1))$$(if $$(RC_CORNERS_$(1)), $$(RC_CORNERS_$(1)))$$(if $$(CLOCK_BALANCE_WINDOW_$(1)), $$(CLOCK_BALANCE_WINDOW_$(1)) $$(CLOCK_BALANCE_CELLS_$(1)) $$(ECO_CLOCK_LOAD_$(1)) $$(ECO_CLOCK_FACTOR_$(1)) $$(ECO_CLOCK_ESTIMATE_$(1)) $$(ECO_HOLD_MARGIN_$(1)))" build/$(1)/5_3_fill.odb $$($(1)_views) $$(OPEN) flow/eco.tcl $$(ECO_FILES_$(1)) flow/repair.tcl constraints/$(1).sdc $$(GRADE)$$(if $$(RC_CORNERS_$(1)), flow/spef_corner.py)
 build/$(1)/5_4_eco.odb: build/$(1)/stamps/eco
-	$$($(1)_routed_env) SETUP_MARGIN=$$(ECO_SETUP_MARGIN_$(1)) CAP_MARGIN=$$(ECO_CAP_MARGIN_$(1)) RC_CORNERS="$$(RC_CORNERS_$(1))" STAGE_INPUT=build/$(1)/5_3_fill.odb STAGE_OUTPUT=build/$(1)/5_4_eco $$(PNR) -log build/$(1)/5_4_eco.log flow/eco.tcl
+	$$($(1)_routed_env) SETUP_MARGIN=$$(ECO_SETUP_MARGIN_$(1)) CAP_MARGIN=$$(ECO_CAP_MARGIN_$(1)) RC_CORNERS="$$(RC_CORNERS_$(1))" \
+	    CLOCK_BALANCE_WINDOW=$$(CLOCK_BALANCE_WINDOW_$(1)) CLOCK_BALANCE_CELLS="$$(CLOCK_BALANCE_CELLS_$(1))" ECO_CLOCK_LOAD=$$(ECO_CLOCK_LOAD_$(1)) \
+	    ECO_CLOCK_FACTOR=$$(ECO_CLOCK_FACTOR_$(1)) ECO_CLOCK_ESTIMATE=$$(ECO_CLOCK_ESTIMATE_$(1)) ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN_$(1)) STAGE_INPUT=build/$(1)/5_3_fill.odb STAGE_OUTPUT=build/$(1)/5_4_eco $$(PNR) -log build/$(1)/5_4_eco.log flow/eco.tcl
 
 build/$(1)/stamps/final: FORCE $$(ROUTED_$(1)) $$($(1)_views)
 	@flow/stamp.sh $$@ "$$($(1)_routed_settings)" $$(ROUTED_$(1)) $$($(1)_views) $$(OPEN) flow/final.tcl

@@ -22,13 +22,14 @@ GDS_imaging_engine := $(GDS_beam_partition) build/beam_partition/6_final.gds
 CLOCK_TREE_SCRIPT_imaging_engine := flow/top_clock_tree.tcl
 GLOBAL_ROUTE_SCRIPT_imaging_engine := flow/top_global_route.tcl
 
-# Clock tree settings, as at the partition: leaf clusters of 7 leave room for
-# a memory's clock pin under the kit's fanout limit of 8.
+# Clock tree settings: leaf clusters of 7 leave room for a memory's clock pin
+# under the kit's fanout limit of 8, and the leaf trees take buffers and the
+# smaller inverters.
 CTS_CLUSTER_SIZE_imaging_engine := 7
 CTS_MAX_SKEW_imaging_engine := 0.15
 CTS_MAX_SLEW_imaging_engine := 0.2
 CTS_BUFFER_DISTANCE_imaging_engine := 250
-CTS_CELLS_imaging_engine := $(CTS_CELLS_beam_partition)
+CTS_CELLS_imaging_engine := sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4
 MEMORY_CLOCK_SLEW_imaging_engine := 0.25
 TRUNK_LAYERS_imaging_engine := Metal4-Metal5
 
