@@ -108,8 +108,9 @@ proc sink_spread {net label} {
 # is far from it and gets a repeater halfway. A clock gate is not copied, so
 # a gate's net gets a repeater beside the gate that takes all its loads.
 # The nets go from the sinks up, so that the input of each new driver
-# counts in the net above it. The load is the timer's at the corner that
-# reads it highest, times factor. Returns the nets that changed.
+# counts in the net above it. The load is the pins' at the corner that
+# reads them highest and the wire times factor. Returns the nets that
+# changed.
 proc split_clock_net {net prefix} {
     set driver [net_driver $net]
     if {$driver eq "NULL"} { return {} }
@@ -203,7 +204,7 @@ proc split_clock_nets {prefix limit factor estimated {estimate_factor 1.0}} {
                 if {$net eq "NULL" || [llength [$net getBTerms]]} continue
                 set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
                 set wire [expr {$name in $changed ? [get_property [get_nets $name] wire_capacitance] * $estimate_factor : [clock_net_wire $name]}]
-                set load [expr {($wire + [get_property [get_nets $name] pin_capacitance]) * $factor}]
+                set load [expr {$wire * $factor + [get_property [get_nets $name] pin_capacitance]}]
                 if {$load > $limit || $loads > $::env(CTS_MAX_FANOUT)} {
                     lappend over [list $net [format %.1f [expr {$load * 1000}]] $loads]
                 }

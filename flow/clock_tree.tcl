@@ -33,9 +33,23 @@ foreach inst [$block getInsts] {
 # up to 1.9 ns. The gates are taken in groups of up to 4 along the longer
 # side of their box, each group behind an sg13g2_buf_8 at its middle, and
 # the enable's gate goes to the middle of the buffers.
+# Repair buffers that placement put on the enable come out first.
 set enable_pins [lmap inst [$block getInsts] {expr {[clock_gate $inst] ? [$inst findITerm SCE] : [continue]}}]
-set enable_net [[lindex $enable_pins 0] getNet]
-set enable_driver [[net_driver $enable_net] getInst]
+set enable_driver [[net_driver [[lindex $enable_pins 0] getNet]] getInst]
+while {[regexp {^sg13g2_buf_} [[$enable_driver getMaster] getName]]} {
+    set enable_driver [[net_driver [[cell_input $enable_driver] getNet]] getInst]
+}
+set enable_net [[cell_output $enable_driver] getNet]
+proc enable_buffers {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]} continue
+        lappend found [[$iterm getInst] getName] {*}[enable_buffers [[cell_output [$iterm getInst]] getNet]]
+    }
+    return $found
+}
+set placed_buffers [enable_buffers $enable_net]
+if {[llength $placed_buffers]} { remove_buffers {*}$placed_buffers }
 proc enable_groups {loads} {
     if {[llength $loads] <= 4} { return [list $loads] }
     set xs [lmap load $loads {lindex $load 1}]
@@ -65,7 +79,7 @@ foreach group [enable_groups $loads] {
 }
 $enable_driver setLocation [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points])}] \
     [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points])}]
-puts "gate test enable: [llength $points] buffers for [llength $loads] gates"
+puts "gate test enable: [llength $points] buffers for [llength $loads] gates, in place of [llength $placed_buffers] from placement"
 detailed_placement
 
 # TREES
@@ -184,8 +198,13 @@ foreach memory $memories {
 }
 
 # SPLIT OF CLOCK NETS
+# Placement estimates read the long wires between tree levels 1.3 to 1.4
+# times low against extraction, so a net's wire is taken times
+# CTS_ESTIMATE_FACTOR. Every split left to the routed ECO comes after its
+# clock balance: repeaters halfway on the first levels' wires took the
+# latest register from 1.58 to 2.10 ns at the slow corner.
 set clock_split_count 0
-puts "clock nets split or repeated: [split_clock_nets clk_split $::env(CTS_MAX_LOAD) 1.0 1]"
+puts "clock nets split or repeated: [split_clock_nets clk_split $::env(CTS_MAX_LOAD) $::env(CTS_ESTIMATE_FACTOR) 1]"
 detailed_placement
 
 # TIMING WITH THE TREE
