@@ -30,10 +30,10 @@ foreach inst [$block getInsts] {
 # TEST ENABLE OF THE GATES
 # With the gates among their registers, the one gate that makes their test
 # enable drove 122 fF across the partition and missed the gates' setup by
-# up to 1.9 ns. The gates are taken in groups of up to 4 along the longer
-# side of their box, each group behind an sg13g2_buf_8 at its middle, and
-# the enable's gate goes to the middle of the buffers.
-# Repair buffers that placement put on the enable come out first.
+# up to 1.9 ns. The repair buffers that placement put on the enable come
+# out, the gates are taken in groups of up to 4 along the longer side of
+# their box, each group behind an sg13g2_buf_8 at its middle, and the
+# enable's gate goes to the middle of the buffers.
 set enable_pins [lmap inst [$block getInsts] {expr {[clock_gate $inst] ? [$inst findITerm SCE] : [continue]}}]
 set enable_driver [[net_driver [[lindex $enable_pins 0] getNet]] getInst]
 while {[regexp {^sg13g2_buf_} [[$enable_driver getMaster] getName]]} {
@@ -215,9 +215,9 @@ read_sdc $::env(SDC)
 estimate_parasitics -placement
 
 # MEMORY CLOCK SLEW
-# A memory's setup and hold tables rise steeply with its clock slew, so the
-# leaf cell that it hangs on grows, within its own kind, until the slew at
-# its clock pin is sharp.
+# A memory's setup and hold tables rise steeply with its clock slew, so its
+# clock cell grows, within its own kind, until the slew at its clock pin is
+# sharp.
 foreach memory $memories {
     set clock_pin [get_pins [$memory getName]/A_CLK]
     set leaf_cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]]

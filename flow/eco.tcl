@@ -123,6 +123,7 @@ if {[info exists ::env(CLOCK_BALANCE_WINDOW)] && $::env(CLOCK_BALANCE_WINDOW) ne
         puts "[$net getName]: $added cells ahead of early branches"
         sink_spread $net "after balance"
     }
+    read_sdc $::env(SDC)
 }
 
 # CLOCK NETS ON EXTRACTED WIRES
@@ -135,7 +136,6 @@ if {[info exists ::env(ECO_CLOCK_LOAD)] && $::env(ECO_CLOCK_LOAD) ne ""} {
     set clock_split_count 0
     puts "clock nets split on extracted wires: [split_clock_nets clk_eco_split $::env(ECO_CLOCK_LOAD) $::env(ECO_CLOCK_FACTOR) 0 $::env(ECO_CLOCK_ESTIMATE)]"
 }
-read_sdc $::env(SDC)
 
 # REPAIR
 # A level that names ECO_HOLD_MARGIN repairs hold here only at the ends
