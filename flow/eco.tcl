@@ -137,6 +137,35 @@ if {[info exists ::env(ECO_CLOCK_LOAD)] && $::env(ECO_CLOCK_LOAD) ne ""} {
     puts "clock nets split on extracted wires: [split_clock_nets clk_eco_split $::env(ECO_CLOCK_LOAD) $::env(ECO_CLOCK_FACTOR) 0 $::env(ECO_CLOCK_ESTIMATE)]"
 }
 
+# CONSTANT PORTS
+# An input that case analysis holds constant in every mode shows repair no
+# transition, so its net is never buffered. The partition's test_mode ran
+# 1.5 mm from its port to the reset bypasses and the gates' test enable,
+# and sign-off read 1.009 ns of slew there behind the boundary driver. Each
+# port that a level names in CONSTANT_PORTS takes an sg13g2_buf_8 beside
+# it, which drives the net's loads.
+if {[info exists ::env(CONSTANT_PORTS)] && $::env(CONSTANT_PORTS) ne ""} {
+    set core [$block getCoreArea]
+    foreach port $::env(CONSTANT_PORTS) {
+        set port_net [[$block findBTerm $port] getNet]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] ${port}_buffer]
+        set buffered [odb::dbNet_create $block ${port}_buffered]
+        foreach iterm [$port_net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            $iterm disconnect
+            $iterm connect $buffered
+        }
+        [$buffer findITerm A] connect $port_net
+        [$buffer findITerm X] connect $buffered
+        set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+        $buffer setLocation [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}] \
+            [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+        $buffer setPlacementStatus PLACED
+        if {[$port_net getWire] ne "NULL"} { odb::dbWire_destroy [$port_net getWire] }
+        puts "$port: [$buffer getName] beside the port"
+    }
+}
+
 # REPAIR
 # A level that names ECO_HOLD_MARGIN repairs hold here only at the ends
 # that miss that margin: padding every end near the margin took 184 to 320

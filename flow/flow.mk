@@ -187,6 +187,7 @@ ECO_CLOCK_LOAD_beam_partition := 0.057
 ECO_CLOCK_FACTOR_beam_partition := 1.12
 ECO_CLOCK_ESTIMATE_beam_partition := 1.4
 ECO_HOLD_MARGIN_beam_partition := 0.1
+CONSTANT_PORTS_beam_partition := test_mode
 ECO_FILES_beam_partition := flow/clock_nets.tcl tools/route_hooks.tcl
 
 define routed_stages
@@ -218,11 +219,11 @@ build/$(1)/5_3_fill.odb: build/$(1)/stamps/fill
 	$$($(1)_routed_env) STAGE_INPUT=build/$(1)/5_2_detail_route.odb STAGE_OUTPUT=build/$(1)/5_3_fill $$(PNR) -log build/$(1)/5_3_fill.log flow/fill.tcl
 
 build/$(1)/stamps/eco: FORCE build/$(1)/5_3_fill.odb $$($(1)_views)
-	@flow/stamp.sh $$@ "$$($(1)_routed_settings) $$(ECO_SETUP_MARGIN_$(1)) $$(ECO_CAP_MARGIN_$(1))$$(if $$(RC_CORNERS_$(1)), $$(RC_CORNERS_$(1)))$$(if $$(CLOCK_BALANCE_WINDOW_$(1)), $$(CLOCK_BALANCE_WINDOW_$(1)) $$(CLOCK_BALANCE_CELLS_$(1)) $$(ECO_CLOCK_LOAD_$(1)) $$(ECO_CLOCK_FACTOR_$(1)) $$(ECO_CLOCK_ESTIMATE_$(1)) $$(ECO_HOLD_MARGIN_$(1)))" build/$(1)/5_3_fill.odb $$($(1)_views) $$(OPEN) flow/eco.tcl $$(ECO_FILES_$(1)) flow/repair.tcl constraints/$(1).sdc $$(GRADE)$$(if $$(RC_CORNERS_$(1)), flow/spef_corner.py)
+	@flow/stamp.sh $$@ "$$($(1)_routed_settings) $$(ECO_SETUP_MARGIN_$(1)) $$(ECO_CAP_MARGIN_$(1))$$(if $$(RC_CORNERS_$(1)), $$(RC_CORNERS_$(1)))$$(if $$(CLOCK_BALANCE_WINDOW_$(1)), $$(CLOCK_BALANCE_WINDOW_$(1)) $$(CLOCK_BALANCE_CELLS_$(1)) $$(ECO_CLOCK_LOAD_$(1)) $$(ECO_CLOCK_FACTOR_$(1)) $$(ECO_CLOCK_ESTIMATE_$(1)) $$(ECO_HOLD_MARGIN_$(1)) $$(CONSTANT_PORTS_$(1)))" build/$(1)/5_3_fill.odb $$($(1)_views) $$(OPEN) flow/eco.tcl $$(ECO_FILES_$(1)) flow/repair.tcl constraints/$(1).sdc $$(GRADE)$$(if $$(RC_CORNERS_$(1)), flow/spef_corner.py)
 build/$(1)/5_4_eco.odb: build/$(1)/stamps/eco
 	$$($(1)_routed_env) SETUP_MARGIN=$$(ECO_SETUP_MARGIN_$(1)) CAP_MARGIN=$$(ECO_CAP_MARGIN_$(1)) RC_CORNERS="$$(RC_CORNERS_$(1))" \
 	    CLOCK_BALANCE_WINDOW=$$(CLOCK_BALANCE_WINDOW_$(1)) CLOCK_BALANCE_CELLS="$$(CLOCK_BALANCE_CELLS_$(1))" ECO_CLOCK_LOAD=$$(ECO_CLOCK_LOAD_$(1)) \
-	    ECO_CLOCK_FACTOR=$$(ECO_CLOCK_FACTOR_$(1)) ECO_CLOCK_ESTIMATE=$$(ECO_CLOCK_ESTIMATE_$(1)) ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN_$(1)) STAGE_INPUT=build/$(1)/5_3_fill.odb STAGE_OUTPUT=build/$(1)/5_4_eco $$(PNR) -log build/$(1)/5_4_eco.log flow/eco.tcl
+	    ECO_CLOCK_FACTOR=$$(ECO_CLOCK_FACTOR_$(1)) ECO_CLOCK_ESTIMATE=$$(ECO_CLOCK_ESTIMATE_$(1)) ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN_$(1)) CONSTANT_PORTS="$$(CONSTANT_PORTS_$(1))" STAGE_INPUT=build/$(1)/5_3_fill.odb STAGE_OUTPUT=build/$(1)/5_4_eco $$(PNR) -log build/$(1)/5_4_eco.log flow/eco.tcl
 
 build/$(1)/stamps/final: FORCE $$(ROUTED_$(1)) $$($(1)_views)
 	@flow/stamp.sh $$@ "$$($(1)_routed_settings)" $$(ROUTED_$(1)) $$($(1)_views) $$(OPEN) flow/final.tcl
