@@ -496,7 +496,18 @@ clock          port           period   tree
   and twice the spacing (0.42), by the rule that ``long_life_trunk_rule`` in
   the grade script creates.
 - The targets on ``clk_core`` are a skew of 0.6 and an insertion delay of 5.1,
-  measured flat across the levels without OCV derates.
+  measured flat across the levels without OCV derates, over every register
+  and memory clock pin of both levels.
+- The skew is split between the levels, and each level's flow is held to
+  its share at the slow and the fast corner. The partition takes 0.35 over
+  its registers and memory clock pins, read from its views' least and
+  greatest clock tree latency. The top takes 0.25: the balance's tolerance
+  of 0.06 and the useful-skew offsets, which are capped at 0.19 (one
+  buffer of about 0.10). In the partition a memory hangs ahead of the
+  read gate that clocks its capture registers, so its clock pin is early,
+  and the routed ECO's clock balance counts the memory clock pins among
+  its sinks. Sign-off's skew figure leaves macro clock pins out, so the
+  memories are judged on the views' latencies and on the flat check.
 - Each memory's clock pin is taken off before the tree is built and hung
   afterwards on the buffer that drives its capture registers.
 - The top's boundary registers in the spine are clocked from the branch of

@@ -9,8 +9,22 @@ On the workload the registers and the tree took 9.73 of the partition's
 13.10 mW. This is an RTL change after freeze (design review, "Review of the
 release 1.2 plan").
 
-The changes are on the branch ``partition-clock-gating`` (commits 70ed4c1 to
-3aa0d69) and not in release 1.2, whose partition is release 1.1's. The gated
+The commits of this record (70ed4c1 to 3aa0d69, the trial merge ad24023 and
+the trial top 623fe65) were lost with the branch that held them, and none of
+them is in the repository. The gated RTL was written again on main
+(049fc37): the partition's top file from the unmutated copy that a sign-off
+build folder of the trial top had kept, and the submodules from this record
+and from that build's elaborated netlist, which gives every gate, its enable
+and its registers. The flow was written again from the sections Layout
+closure and Clock skew below. The figures of this record belong to the lost
+RTL and flow; on main the partition's mutants and coverage were measured
+again (26 of 30, control 17 of 20, lines 99.52%, branches 99.43%, the same
+as here), and the layout figures are those of the run record "Gated
+partition and top on main". The rest of this record is kept as it was
+written.
+
+The changes were on the branch ``partition-clock-gating`` and not in
+release 1.2, whose partition is release 1.1's. The gated
 RTL met every bar of the locked bench. Its layout closed on the branch after
 the release layouts had been fixed (Layout closure and Clock skew, below),
 and a first top built on its views failed sign-off (Top on the gated views,
