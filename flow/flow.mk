@@ -196,10 +196,11 @@ $(1)_routed_env = $$($(1)_env) LIBERTY_FAST="$$(LIBERTY_FAST_$(1))" SIGNOFF_MODE
     CTS_CLUSTER_SIZE=$$(CTS_CLUSTER_SIZE_$(1)) CTS_MAX_SKEW=$$(CTS_MAX_SKEW_$(1)) CTS_MAX_SLEW=$$(CTS_MAX_SLEW_$(1)) CTS_BUFFER_DISTANCE=$$(CTS_BUFFER_DISTANCE_$(1)) CTS_MAX_LOAD=$$(CTS_MAX_LOAD_$(1)) CTS_CELLS="$$(CTS_CELLS_$(1))" \
     TRUNK_LAYERS=$$(TRUNK_LAYERS_$(1)) MEMORY_CLOCK_SLEW=$$(MEMORY_CLOCK_SLEW_$(1)) SETUP_MARGIN=$$(SETUP_MARGIN_$(1)) HOLD_MARGIN=$$(HOLD_MARGIN_$(1)) \
     MEMORY_HOLD_MARGIN=$$(MEMORY_HOLD_MARGIN_$(1)) CAP_MARGIN=$$(CAP_MARGIN_$(1)) SLEW_MARGIN=$$(SLEW_MARGIN_$(1)) HOLD_DONT_USE="$$(HOLD_DONT_USE_$(1))" \
-    CTS_WIDE_CELL=$$(CTS_WIDE_CELL_$(1)) CTS_WIDE_SHARE=$$(CTS_WIDE_SHARE_$(1)) CTS_MAX_FANOUT=$$(CTS_MAX_FANOUT_$(1)) CTS_REPEATER=$$(CTS_REPEATER_$(1)) CTS_ESTIMATE_FACTOR=$$(CTS_ESTIMATE_FACTOR_$(1))
+    CTS_WIDE_CELL=$$(CTS_WIDE_CELL_$(1)) CTS_WIDE_SHARE=$$(CTS_WIDE_SHARE_$(1)) CTS_MAX_FANOUT=$$(CTS_MAX_FANOUT_$(1)) CTS_REPEATER=$$(CTS_REPEATER_$(1)) CTS_ESTIMATE_FACTOR=$$(CTS_ESTIMATE_FACTOR_$(1)) \
+    PARTITION_CLOCK_OFFSET=$$(PARTITION_CLOCK_OFFSET_$(1))
 
 build/$(1)/stamps/clock_tree: FORCE build/$(1)/3_2_detail_place.odb $$($(1)_views)
-	@flow/stamp.sh $$@ "$$($(1)_routed_settings)" build/$(1)/3_2_detail_place.odb $$($(1)_views) $$(OPEN) $$(CLOCK_TREE_SCRIPT_$(1)) $$(CLOCK_TREE_FILES_$(1)) flow/repair.tcl constraints/$(1).sdc $$(GRADE)
+	@flow/stamp.sh $$@ "$$($(1)_routed_settings)$$(if $$(PARTITION_CLOCK_OFFSET_$(1)), $$(PARTITION_CLOCK_OFFSET_$(1)))" build/$(1)/3_2_detail_place.odb $$($(1)_views) $$(OPEN) $$(CLOCK_TREE_SCRIPT_$(1)) $$(CLOCK_TREE_FILES_$(1)) flow/repair.tcl constraints/$(1).sdc $$(GRADE)
 build/$(1)/4_1_clock_tree.odb: build/$(1)/stamps/clock_tree
 	$$($(1)_routed_env) STAGE_INPUT=build/$(1)/3_2_detail_place.odb STAGE_OUTPUT=build/$(1)/4_1_clock_tree $$(PNR) -log build/$(1)/4_1_clock_tree.log $$(CLOCK_TREE_SCRIPT_$(1))
 

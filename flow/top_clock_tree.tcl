@@ -348,10 +348,10 @@ foreach pin $memory_pins {
 # buffers at its root until its mean arrival at the slow corner, without
 # derates, meets the latest group's. A partition's registers see the
 # latency inside it, which its timing view gives, on top of the arrival at
-# its pin. Its padding goes on the pin alone, below the boundary tap: when
-# the boundary tap's registers were the latest group, padding ahead of the
-# tap moved the target with it, and six rounds took the core clock from
-# 2.6 to 4.1 ns.
+# its pin, less PARTITION_CLOCK_OFFSET. Its padding goes on the pin alone,
+# below the boundary tap: when the boundary tap's registers were the latest
+# group, padding ahead of the tap moved the target with it, and six rounds
+# took the core clock from 2.6 to 4.1 ns.
 proc clock_sinks {net} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -452,6 +452,7 @@ foreach inst [$block getInsts] {
 # later rounds the step that each group's last buffers gave. A group stops
 # within 0.06 ns.
 set tolerance 0.06
+set partition_offset [expr {[info exists ::env(PARTITION_CLOCK_OFFSET)] && $::env(PARTITION_CLOCK_OFFSET) ne "" ? $::env(PARTITION_CLOCK_OFFSET) : 0.0}]
 unset_timing_derate
 set pad_cell sg13g2_buf_8
 set steps {}
@@ -463,7 +464,7 @@ for {set round 1} {$round <= 6} {incr round} {
         lassign $group name kind root measure sinks
         if {$measure eq "partition"} {
             set pin [get_pins $sinks]
-            dict set latencies $name [expr {[get_property $pin arrival_max_rise] + [view_latency $pin]}]
+            dict set latencies $name [expr {[get_property $pin arrival_max_rise] + [view_latency $pin] - $partition_offset}]
         } elseif {$measure eq "gates"} {
             continue
         } else {

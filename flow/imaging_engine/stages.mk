@@ -20,6 +20,14 @@ LIBERTY_TYPICAL_imaging_engine := $(LIB_TYPICAL) $(SRAM_LIB_TYPICAL) build/beam_
 ROUTED_imaging_engine := build/imaging_engine/5_6_sizing.odb
 GDS_imaging_engine := $(GDS_beam_partition) build/beam_partition/6_final.gds
 CLOCK_TREE_SCRIPT_imaging_engine := flow/top_clock_tree.tcl
+
+# The balance sets a partition's latest register, as its view gives it, at
+# the mean of the top's groups, while the top's latest registers lie up to
+# 0.18 ns above their group's mean at sign-off and the partition's earliest
+# memory clock 0.39 ns below its latest register. The partitions are
+# therefore balanced PARTITION_CLOCK_OFFSET later, which centres their
+# window in the top's for the flat core clock skew.
+PARTITION_CLOCK_OFFSET_imaging_engine := 0.10
 GLOBAL_ROUTE_SCRIPT_imaging_engine := flow/top_global_route.tcl
 
 # Clock tree settings: leaf clusters of 7 leave room for a memory's clock pin
