@@ -408,9 +408,9 @@ against the project's files before work began.
        enable. Mutants and coverage are run on that RTL before any layout,
        and it lands only if the locked bench meets every bar. It met them
        (26 of 30, 17 of 20, 99.52% of lines and 99.43% of branches). Its
-       layout closed on the branch ``partition-clock-gating`` only after the
-       release layouts were fixed, and the first top built on its views
-       failed sign-off at a memory's outputs, so it is not in release 1.2.
+       layout closed only after the release layouts were fixed, and the
+       first top built on its views failed sign-off at a memory's outputs,
+       so it is not in release 1.2. Release 1.3 carries it (rows 32 to 36).
      - ``signoff run --only mutants,coverage`` on the gated RTL and the
        enable duty of each group (run record "Partition clock gating").
    * - 30
@@ -435,6 +435,75 @@ against the project's files before work began.
        ``tools/``.
      - ``signoff run --only slack,electrical`` after each change (run record
        "Top hold cells, repair buffers and route overflow").
+
+Review of the release 1.3 plan
+------------------------------
+
+The plan for the second job after release (the gated partition in the
+release, and both levels signed off on it) was read by one reader against
+the requirements and the released project, for faults between its parts.
+Each finding was checked against the project's files before work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 32
+     - The gating's commits were not in the repository, and the
+       microarchitecture document described only the top's gates. A rebuilt
+       RTL gets a new mutant draw, so the figures of the gating's run record
+       may describe RTL that no longer exists.
+     - high
+     - The groups, enables and test enable are written into the
+       microarchitecture document (Clock gating), the RTL is written again
+       from them, and every figure is measured again on main, survivors
+       named by their place in the RTL.
+     - ``signoff run --only lock,design,bench,coverage,mutants`` on the gated
+       RTL: 26 of 30, 17 of 20, 99.52% and 99.43% (run record "Gated
+       partition and top on main"); the note in run record "Partition clock
+       gating" of what was measured again.
+   * - 33
+     - The flat 0.6 ns skew window has no room for both levels' spreads: the
+       partition's balance window of 0.30 ns, the top's 0.06 ns tolerance and
+       up to three 0.10 ns useful-skew buffers fill it before any leaf
+       spread, and sign-off's skew leaves the memory pins out.
+     - high
+     - The 0.6 ns is split in the floorplan document (Clocking): the
+       partition 0.35 ns over registers and memory pins, the top 0.25 ns.
+       The partition's balance counts the memory pins, the useful skew takes
+       at most one step, and the partitions are balanced 0.10 ns later at
+       the top.
+     - The flat check at both corners on the final views (0.503 and 0.256
+       ns) and the partition's view latencies (0.355 and 0.151 ns), run
+       record "Gated partition and top on main".
+   * - 34
+     - Landing the gating mid-job leaves main failing with nothing pending.
+     - medium
+     - Whatever lands carries a pending row for each miss with its figure,
+       and a README status line; each row goes when its miss closes.
+     - The pending list and the README at each landing.
+   * - 35
+     - The top's mutant bar for landing sat exactly on the bar: a rebuilt RTL
+       at 25 of 30 would block the gating while the release keeps its
+       'tool:' row.
+     - medium
+     - The top's landing bar is release 1.2's 25 of 30 with the 'tool:' row
+       still true; 26 decides only whether the row goes.
+     - The top's mutant check on the gated RTL (release run).
+   * - 36
+     - The overflow lever was judged on too few layouts, and the mirrored
+       memory pull was a suspect that was not tried.
+     - medium
+     - The mirrored pull and the TopMetal1 via stacks are tried as separate
+       levers, each over three layouts. The pull off halves the overflow but
+       fails the memory outputs; the stacks off give no consistent gain.
+     - The overflow lever table of run record "Gated partition and top on
+       main".
 
 Found during verification
 -------------------------

@@ -84,9 +84,8 @@ pending row                                      item
 
 Also open, outside the pending list:
 
-- Clock gating in the partition is not released. On the branch
-  ``partition-clock-gating`` the gated RTL meets every bar of the locked
-  bench, and the gated partition passes its own whole sign-off but for the
+- Clock gating in the partition is not released. The gated RTL, built
+  apart from this release, meets every bar of the locked bench, and the gated partition passes its own whole sign-off but for the
   record of 1.1's figures, with its clock and sequential power 44% below
   1.1's (5.455 against 9.731 mW) and a ``clk_core`` skew of 0.325 ns. A top
   built on its views passes sign-off's slack and electrical checks, at

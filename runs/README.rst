@@ -10,10 +10,11 @@ final density overflow. From run 11 on the partition is routed, and from
 run 21 the top, and WNS, TNS and hold are the sign-off's worst over every
 mode and corner on its own extraction, overflow is that of global routing,
 and DRC counts the router's violations. Runs 30 and 31 give the flow's own
-end-of-life slack on its own extraction, and runs 32 to 58 sign-off's (runs
-37 to 39, 43, 44, 46, 48, 49 and 51 to 57 from its slack and electrical
-checks alone, run 45 also from its clock and power checks, run 41 from its
-mutant check alone). Runs 47 and 50 stopped being judged at global routing.
+end-of-life slack on its own extraction, and runs 32 to 62 sign-off's (runs
+37 to 39, 43, 44, 46, 48, 49, 51 to 57, 61 and 62 from its slack and
+electrical checks alone, runs 45, 59 and 60 also from its clock and power
+checks, run 41 from its mutant check alone). Runs 47, 50 and 63 stopped being
+judged at global routing.
 
 ===== ============== ======================================= ============ ========= ========== ====== =========== ===== ============= ===========================
 run   level          change                                  stage        WNS (ns)  TNS (ns)   hold   overflow    DRC   cell area     record
@@ -115,7 +116,7 @@ run   level          change                                  stage        WNS (n
                      window, hold margin 0.13, memory hold   sizing
                      margin 0.08 (5,986 hold cells)
 45    beam_partition clock gates in 15 register groups       routed, ECO  +0.273    0          +0.035 1           0     231,476       Partition clock gating
-                     (branch partition-clock-gating);
+                     (lost with its commits);
                      slack, electrical, clocks, power
 46    imaging_engine scan data cut in func and eol, shift    routed,      +0.019    0          +0.010 39          0     not recorded  Top hold cells, repair
                      hold stage, delay cells, no placer      sizing                                                                   buffers and route overflow
@@ -145,6 +146,16 @@ run   level          change                                  stage        WNS (n
                      (layout 17)                             sizing                                                                   and setup margin
 58    imaging_engine whole sign-off with --record, then the  routed,      +0.049    0          +0.001 225         0     1,055,680     Release 1.2
                      release run of ed7e7e8 (layout 17)      sizing
+59    beam_partition clock gates, flow written again:        routed, ECO  +0.146    0          +0.065 0           0     234,087       Gated partition and top on
+                     inverter tree, balance, splits                                                                                   main
+60    beam_partition tied pins in groups of 8, test_mode     routed, ECO  +0.109    0          +0.067 0           0     228,128       Gated partition and top on
+                     buffer (869af8b)                                                                                                 main
+61    imaging_engine first top on the gated views, useful    routed,      +0.089    0          +0.027 206         0     not recorded  Gated partition and top on
+                     skew capped, mirrored pull              sizing                                                                   main
+62    imaging_engine partitions balanced 0.10 ns later       routed,      +0.085    0          +0.022 211         0     not recorded  Gated partition and top on
+                     (9cafaba)                               sizing                                                                   main
+63    imaging_engine overflow levers: mirrored pull off,     global       --        --         --     82 to 1,189 --    not recorded  Gated partition and top on
+                     via stacks off, three margins each      route                                                                    main
 ===== ============== ======================================= ============ ========= ========== ====== =========== ===== ============= ===========================
 
 WNS and TNS are the worst over all path groups of the level. Cell area is the
