@@ -115,7 +115,7 @@ $(eval $(call level_stages,beam_partition))
 SCAN_CHAINS := build/beam_partition/scan_chains.tsv
 OUTPUT_REACH_beam_partition := 150
 build/beam_partition/stamps/scan_chains: FORCE build/beam_partition/3_1_global_place.odb
-	@flow/stamp.sh $@ "$(beam_partition_settings) $(OUTPUT_REACH_beam_partition)" build/beam_partition/3_1_global_place.odb $(OPEN) flow/beam_partition/scan_chains.tcl
+	@flow/stamp.sh $@ "$(beam_partition_settings) $(OUTPUT_REACH_beam_partition)" build/beam_partition/3_1_global_place.odb $(OPEN) flow/beam_partition/scan_chains.tcl flow/tie_groups.tcl
 build/beam_partition/3_1_scan_chains.odb: build/beam_partition/stamps/scan_chains
 	$(beam_partition_env) OUTPUT_REACH=$(OUTPUT_REACH_beam_partition) SCAN_CHAINS=$(SCAN_CHAINS) STAGE_INPUT=build/beam_partition/3_1_global_place.odb STAGE_OUTPUT=build/beam_partition/3_1_scan_chains $(PNR) -log build/beam_partition/3_1_scan_chains.log flow/beam_partition/scan_chains.tcl
 

@@ -407,4 +407,10 @@ foreach chain $chains order $orders {
 }
 close $listing
 
+# TIES
+# Repair gave each of the 1,130 tied pins of the six memories a tie of its
+# own, in the strips in front of them.
+source flow/tie_groups.tcl
+group_ties 8
+
 source flow/save.tcl

@@ -319,57 +319,7 @@ foreach iterm $other_loads {
 puts "scan enable tree: [llength $tree_cells] buffers in $level levels, root beside the port, [llength $other_loads] other loads on the root"
 
 # TIES
-# Synthesis leaves one tie cell for each value, and repair then gave every
-# tied memory pin a tie of its own (568 of them, 4,100 um2, most on the
-# memories' unused test inputs) and split the registers' tied resets into
-# ties of about five. The tied pins go instead in groups of up to 8, those
-# of one memory along its edge and the resets by location, each group
-# behind a tie at its middle, and repair leaves these nets as they are.
-proc load_point {iterm} {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-        set box [$iterm getBBox]
-        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    }
-    return [[$iterm getInst] getLocation]
-}
-set tie_count 0
-set tied_pins 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![string match sg13g2_tie* [$master getName]] || [string match scan_lockup_* [$inst getName]]} continue
-    set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? $iterm : [continue]}}] 0]
-    if {$output eq ""} continue
-    set net [$output getNet]
-    if {[$net isDoNotTouch] || [llength [$net getBTerms]]} continue
-    set by_owner {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set owner [expr {[[[$iterm getInst] getMaster] isBlock] ? [[$iterm getInst] getName] : "registers"}]
-        dict lappend by_owner $owner [concat [list $iterm] [load_point $iterm]]
-    }
-    if {[dict size $by_owner] == 0} continue
-    set output_name [[$output getMTerm] getName]
-    dict for {owner loads} $by_owner {
-        foreach group [groups $loads 8] {
-            set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group])}]
-            set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group])}]
-            set name tie_group_$tie_count
-            set tie [odb::dbInst_create $block $master $name]
-            set group_net [odb::dbNet_create $block ${name}_net]
-            foreach load $group {
-                [lindex $load 0] disconnect
-                [lindex $load 0] connect $group_net
-            }
-            [$tie findITerm $output_name] connect $group_net
-            place_beside $tie $x $y
-            $group_net setDoNotTouch 1
-            incr tie_count
-            incr tied_pins [llength $group]
-        }
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-}
-puts "ties: $tie_count for $tied_pins pins, in groups of up to 8"
+source flow/tie_groups.tcl
+group_ties 8
 
 source flow/save.tcl

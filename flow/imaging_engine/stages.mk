@@ -5,7 +5,7 @@
 TOP_SCAN_CHAINS := build/imaging_engine/scan_chains.tsv
 PLACED_imaging_engine := build/imaging_engine/3_1_scan_chains.odb
 build/imaging_engine/stamps/scan_chains: FORCE build/imaging_engine/3_1_global_place.odb $(imaging_engine_views)
-	@flow/stamp.sh $@ "$(imaging_engine_settings)" build/imaging_engine/3_1_global_place.odb $(imaging_engine_views) $(OPEN) flow/top_scan_chains.tcl
+	@flow/stamp.sh $@ "$(imaging_engine_settings)" build/imaging_engine/3_1_global_place.odb $(imaging_engine_views) $(OPEN) flow/top_scan_chains.tcl flow/tie_groups.tcl
 build/imaging_engine/3_1_scan_chains.odb: build/imaging_engine/stamps/scan_chains
 	$(imaging_engine_env) SCAN_CHAINS=$(TOP_SCAN_CHAINS) STAGE_INPUT=build/imaging_engine/3_1_global_place.odb STAGE_OUTPUT=build/imaging_engine/3_1_scan_chains $(PNR) -log build/imaging_engine/3_1_scan_chains.log flow/top_scan_chains.tcl
 
