@@ -155,6 +155,32 @@ count moved by 711, most of it in logic that repair remapped (1,743 and
 3,335 cells), as it has moved before between layouts that differ in one
 margin.
 
+The top had the partition's tie fault too: repair gave each of the 1,130
+tied pins of its six memories a tie of its own, and those ties stood in
+the strips in front of the memories, where the overflow is. The tie
+grouping now runs at both levels from one script (97e33f6); the
+partition's layout came out the same (same DEF, same views):
+
+======================================== ============== ==============
+top figure                               9cafaba        97e33f6
+======================================== ============== ==============
+ties at placement                        1,977          995
+routed standard cells                    56,784         56,516
+repair buffers                           5,076          5,985
+hold and delay cells                     3,063          3,069
+global route overflow after repair       215 / 211      86 / 79
+sign-off setup / hold (slack check)      +0.085/+0.022  +0.086/+0.028
+flat ``clk_core`` skew, slow / fast      0.503 / 0.256  0.519 / 0.222
+insertion delay, slow                    2.828 ns       2.953 ns
+======================================== ============== ==============
+
+The ties fell by 982, but repair after placement added 909 more buffers
+than on the build before, so the count fell by only 268. Against release
+1.2 the top's clock tree stage adds about 800 cells more (hold cells and
+repair behind the new gate groups) and its global route stage about 800
+more (700 hold cells against 364), most of them on register-to-register
+paths between gate groups whose clocks part at the trunk.
+
 End-of-life view
 ----------------
 
@@ -225,8 +251,9 @@ detailed route is clean.
 Open
 ----
 
-- Routed standard cells of the top: 56,784 against 56,000 (hold and delay
-  cells 3,063, within 4,000).
-- Global route overflow after repair: 215 tracks on 211 edges.
+- Routed standard cells of the top: 56,516 against 56,000 (hold and delay
+  cells 3,069, within 4,000).
+- Global route overflow after repair: 86 tracks on 79 edges, none short of
+  tracks; the best before was 41 edges (layout 5).
 - The partition's view window is 0.355 ns against its 0.35 ns share; the
-  flat skew over both levels is 0.503 ns.
+  flat skew over both levels is 0.519 ns.
