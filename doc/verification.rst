@@ -406,9 +406,25 @@ beam_partition  25 of 30       16 of 20       with the partition bench of 5b26dd
 beam_partition  26 of 30       17 of 20       with the partition bench of b768876
 beam_partition  26 of 30       17 of 20       release run of commit fe577a5 (whole sign-off)
 beam_partition  26 of 30       17 of 20       clock-gated RTL of 049fc37 (``--only mutants``)
+beam_partition  26 of 30       17 of 20       whole sign-off with ``--record``, 97e33f6
+imaging_engine  26 of 30       19 of 20       whole sign-off with ``--record``, 97e33f6
 =============== ============== ============== ==========================================
 
-The top still misses its bar of 26 of 30, by one. The rows of 54d9e6b and
+On the clock-gated RTL the top meets its bar of 26 of 30, and its pending
+row is gone. The draw follows the RTL's text, so its survivors differ from
+the earlier ones, and they are named here by their place in the RTL. Each
+has the reason given below for the mutant of the same kind:
+
+- ``imaging_engine.sv:643``, ``g_part[0].spine_acq_done`` inverted (as
+  top 1).
+- ``sync_bit.sv:14``, the second stage of the capture's toggle synchronizer
+  in ``g_part[2]`` never reset, and ``tracker_fir.sv:47``, the FIR's
+  ``envelope_valid`` never reset (as tops 15 and 21).
+- ``tracker.sv:251``, the tracker's fit count never reset (as top 16).
+- In control logic, ``compound.sv:86``, the value of ``collecting`` at a
+  sweep start inverted (as top 97).
+
+Before the clock gating the top missed its bar by one. The rows of 54d9e6b and
 046d7f5 come from
 ``signoff run signoff/imaging_engine.toml --only mutants -j 6`` on clean
 checkouts of those commits, in 10.2 and 8.7 minutes. With the new surface rule the
