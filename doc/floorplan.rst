@@ -526,52 +526,53 @@ location after global placement, as each level's own section describes.
 Planned size
 ------------
 
-.. figures from python3 flow/cell_counts.py (make runs) on the layouts of the release run of commit ed7e7e8
+.. figures from python3 flow/cell_counts.py (make runs) on the layouts of the release run of commit f7fa66c
 
 The requirements estimate about 68,000 placed instances for the whole block,
 about 13,000 cells for each partition and 16,000 for the top's own logic.
 The design as built is about 70% larger at the least number of ray-marcher
 lanes that the requirements accept (``RAY_LANES`` = 4), so we plan with the
-sizes counted on the layouts of the release run (commit ed7e7e8). Counts are standard
+sizes counted on the layouts of the release run (commit f7fa66c). Counts are standard
 cells, without fill, decap cells and macros. The routed counts include the
 clock trees, repair, hold and antenna cells.
 
 =================== ============ ============ ====== ======================
 level               synthesized  routed       copies routed, all copies
 =================== ============ ============ ====== ======================
-``beam_partition``  10,042       14,698       4      58,792
-``imaging_engine``  40,576       55,980       1      55,980
-block               80,744                           114,772 and 18 SRAMs
+``beam_partition``  10,106       14,223       4      56,892
+``imaging_engine``  40,329       56,516       1      56,516
+block               80,753                           113,408 and 18 SRAMs
 =================== ============ ============ ====== ======================
 
 The partition is near its estimate. The gap lies in the top's own logic, for
 two reasons:
 
-- The ray marcher takes 24,548 of the top's 40,576 synthesized cells. It
+- The ray marcher takes 24,428 of the top's 40,329 synthesized cells. It
   computes at the specification's widths (positions of 26 bits, times of 30
   bits, 28-bit divisions) in four lanes with one shared refraction unit and a
-  record queue of two entries a lane. The tracker follows with 5,834,
-  compounding with 3,505 and the register port with 2,136. A cell counts
+  record queue of two entries a lane. The tracker follows with 5,687,
+  compounding with 3,528 and the register port with 2,140. A cell counts
   with the unit whose registers or memories its outputs reach through logic
-  alone, and 354 that reach more than one unit are counted apart.
-- From synthesis to the routed database the top grows by 15,404 cells (38%)
-  and the partition by 4,656 (46%), mostly in repair and hold buffers:
+  alone, and 358 that reach more than one unit are counted apart.
+- From synthesis to the routed database the top grows by 16,187 cells (40%)
+  and the partition by 4,117 (41%), mostly in repair and hold buffers and
+  the clock trees:
 
 =================================== ================== ==================
 cells added after synthesis         ``beam_partition`` ``imaging_engine``
 =================================== ================== ==================
-hold buffers and delay cells        456                2,429
-repair buffers                      3,695              5,374
-clock tree                          414                2,572
-logic remapped by repair            127                2,948
-scan enable tree and scan outputs   2                  1,186
+hold buffers and delay cells        359                3,069
+repair buffers                      2,794              5,985
+clock tree                          703                2,731
+logic remapped by repair            37                 3,325
+scan enable tree and scan outputs   169                1,190
 antenna diodes                      109                778
-repeaters on long routed nets       0                  631
+repeaters on long routed nets       0                  691
 lockup latches and their ties       4                  4
 =================================== ================== ==================
 
 Repair also removes or replaces synthesized cells, so the rows add up to
-more than the growth: 9,891 of the partition's synthesized cells and 40,058
+more than the growth: 10,048 of the partition's synthesized cells and 38,743
 of the top's remain in the routed databases. The added cells are known by
 the names that the flow's steps give them. The run record "Ray-marcher lanes
 and the cell count" measured about 5,500 synthesized cells for each further

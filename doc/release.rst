@@ -8,6 +8,107 @@ The imaging engine goes to chip integration as the top level
 builds is committed, so the hand-off views of a release come from a rebuild
 of its commit by ``make signoff`` or ``make handoff``.
 
+Release 1.3
+-----------
+
+Release 1.3 is commit f7fa66c. Its release run, ``make signoff`` on a clean
+clone of that commit with an empty build folder and an empty home folder,
+took 49 minutes and ended with exit status 2, since the project's
+end-of-life view check failed (run record "Release 1.3"). It puts clock gating into the
+partition, which the requirements ask for, and signs both levels off on it.
+
+What changed since 1.2, and why:
+
+- The partition's RTL puts 1,595 of its 1,858 registers behind fifteen
+  clock gates, each opened by the state that marks its group's data as
+  used, with ``scan_en | test_mode`` as the test enable; the transmit grid
+  at the top shares the walker's three gates. The groups and enables are in
+  the microarchitecture document (Clock gating). Its registers and clock
+  took three quarters of the partition's power in 1.2.
+- The partition's clock tree is an inverter tree, with its gates among their
+  registers and a clock cell beside each memory, and its routed ECO balances
+  the tree to 0.30 ns over registers and memory clock pins, splits clock
+  nets that sign-off would read over 57 fF and repairs hold only at the
+  ends that miss 0.1 ns. Its output registers are pulled to their ports and
+  its scan enable gets a tree of its own (run record "Gated partition and
+  top on main").
+- Tied pins share their ties in groups of up to 8 at both levels. Repair had
+  given each tied memory pin a tie of its own: the partition came back under
+  its 56% utilization and the top's overflow fell from 215 to 86 tracks.
+  ``test_mode``, constant in every mode, gets a buffer beside its port.
+- The flat 0.6 ns core clock skew is split between the levels (floorplan
+  document, Clocking): the top's useful skew takes one step at most, and the
+  partitions are balanced 0.10 ns later at the top, which centres their
+  window in the top's.
+- A memory capture register behind its memory is mirrored to the pin's side
+  before the pull at the top, which had left one on the far side at 537 fF.
+- The end-of-life view script proves clock-to-output arcs on their early
+  group, since the timer writes the late group as the early one moved by an
+  amount it never carries into the view. The project's view check holds the
+  script's 5 ps and times ``scan_out[11]`` at the top.
+
+================================== ============= ============= =============
+figure                             1.2           1.3           change
+================================== ============= ============= =============
+partition clock power              2.239 mW      1.930 mW      -13.8%
+partition sequential power         7.493 mW      3.761 mW      -49.8%
+partition clock and sequential     9.731 mW      5.691 mW      -41.5%
+partition combinational power      1.238 mW      1.301 mW      +5.1%
+partition memory power             2.133 mW      2.133 mW      0
+partition power                    13.103 mW     9.125 mW      -30.4%
+partition cell area                228,711 um2   228,128 um2   -0.3%
+partition utilization              55.5%         55.70%
+top power                          82.029 mW     66.959 mW     -18.4%
+top clock power                    13.795 mW     15.079 mW     +9.3%
+top sequential power               13.292 mW     12.922 mW     -2.8%
+top combinational power            2.270 mW      2.198 mW      -3.2%
+top memory and partition power     52.673 mW     36.761 mW     -30.2%
+top cell area                      1,055,680 um2 1,071,637 um2 +1.5%
+top routed standard cells          55,980        56,516        +1.0%
+top hold buffers and delay cells   2,429         3,069         +26.3%
+top setup / hold slack             +0.049/+0.001 +0.086/+0.028
+top route overflow, tracks / edges 229 / 225     86 / 79
+flat ``clk_core`` skew, slow       0.409 ns      0.519 ns
+================================== ============= ============= =============
+
+The partitions take 15.9 mW less. The top's own clock power rises by 1.28
+mW, with three more clock gates at the transmit grid, the partitions'
+padding and a different tree; how much each adds was not taken apart.
+
+================== ============= ==============================================
+level              verdict       checks
+================== ============= ==============================================
+``beam_partition`` SIGNOFF PASS  30 passed; setup +0.109 ns, hold +0.067 ns
+``imaging_engine`` SIGNOFF PASS  31 passed; mutants 26 of 30 (19 of 20 in
+                                 control logic); setup +0.086 ns, hold
+                                 +0.028 ns
+================== ============= ==============================================
+
+The top's mutant check passes on the gated RTL, so its 'tool:' row is gone.
+The project's own checks pass but the end-of-life view check (below).
+
+Open items of 1.3, on the project's own rows of ``signoff/pending``:
+
+================================================ ========================================================
+pending row                                      item
+================================================ ========================================================
+``checks-eol-views``                             The top's view reads ``scan_out[11]`` 9.3 ps under the
+                                                 top's own timing at the check's loaded point, against
+                                                 5 ps. The miss lies in the entries that the timer writes
+                                                 between its table points, on a path with two long
+                                                 coupled nets.
+``routed-cells``                                 56,516 routed standard cells at the top against 56,000.
+``route-overflow``                               86 tracks over on 79 gcell edges after repair at the top,
+                                                 none short of tracks; detailed routing is clean.
+================================================ ========================================================
+
+Also open: the partition's view window of ``clk_core`` latency is 0.355 ns
+against its 0.35 ns share (the flat skew over both levels is 0.519 ns
+against 0.6); the rtl check's 49 top compare points on random simulation;
+the partition's own bench alone at a release's bars; the test-enable
+mutant of the partition, which the locked bench cannot catch; the instance
+count; and the bench time.
+
 Release 1.2
 -----------
 

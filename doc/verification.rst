@@ -507,7 +507,8 @@ the proofs of tops 3 and 93 ended undecided and the others were stopped at
 the limit, none with a counterexample (run record "Top mutant proofs,
 equivalence and end-of-life views"). The same command proves top 3
 equivalent on 54d9e6b. No survivor of the top is therefore shown real or
-equivalent by a proof, and its pending row names the proofs' limit.
+equivalent by a proof. That row went with release 1.3, where the gated RTL
+gives the top 26 of 30 without any proof.
 
 The survivors that are left, with the reason for each. The reasons come from
 reading the RTL against the documents. Every top survivor passed all runs in

@@ -10,7 +10,7 @@ final density overflow. From run 11 on the partition is routed, and from
 run 21 the top, and WNS, TNS and hold are the sign-off's worst over every
 mode and corner on its own extraction, overflow is that of global routing,
 and DRC counts the router's violations. Runs 30 and 31 give the flow's own
-end-of-life slack on its own extraction, and runs 32 to 64 sign-off's (runs
+end-of-life slack on its own extraction, and runs 32 to 65 sign-off's (runs
 37 to 39, 43, 44, 46, 48, 49, 51 to 57, 61, 62 and 64 from its slack and
 electrical checks alone, runs 45, 59 and 60 also from its clock and power
 checks, run 41 from its mutant check alone). Runs 47, 50 and 63 stopped being
@@ -158,6 +158,8 @@ run   level          change                                  stage        WNS (n
                      via stacks off, three margins each      route                                                                    main
 64    imaging_engine tied pins in groups of 8 at the top     routed,      +0.086    0          +0.028 79          0     not recorded  Gated partition and top on
                      (97e33f6)                               sizing                                                                   main
+65    imaging_engine whole sign-off with --record, then the  routed,      +0.086    0          +0.028 79          0     1,071,637     Release 1.3
+                     release run of f7fa66c                  sizing
 ===== ============== ======================================= ============ ========= ========== ====== =========== ===== ============= ===========================
 
 WNS and TNS are the worst over all path groups of the level. Cell area is the
