@@ -188,9 +188,11 @@ grade's end-of-life derates. Two sessions time the same ports. One reads the
 routed level with its extraction and the grade. The other instantiates the
 view alone in a harness written from the level's port list, with propagated
 clocks. Both take out the clock uncertainty and put a zero input or output
-delay on the port under test, at two conditions: the view's first table
-point (no transition, no load) and 0.2 ns on the port and its clock with
-0.05 pF on an output.
+delay on the port under test, at three conditions: the view's first table
+point (no transition, no load), 0.2 ns on the port and its clock with
+0.05 pF on an output, and 0.5 ns with 0.15 pF. The last two lie between the
+view's table points on both axes, so that they test the table's points as
+well as its entries.
 
 The figures are the setup and hold requirement of an input against its
 clock, the latest and earliest clock-to-output time of an output, and the
@@ -202,7 +204,14 @@ crosses the top on two long nets, and it is the arc on which the timer's
 written late group reads furthest from the level's own timing. Neither level
 has a path from an input to an output. Every figure of the level must come
 back from the view within 0.005 ns, the same tolerance that the view's own
-script holds the written arcs to.
+script holds the written arcs to. The top's ``clk_sample`` reaches only the
+partitions, so the level's latency report leaves it out and its clock tree
+arcs are not checked here.
+
+The view written as the timer writes its tables, with only their steps
+scaled (release 1.3), failed the check on the top's ``scan_out[11]``: late at
+the loaded point the view read 9.3 ps under the level (run record "Release
+1.3").
 
 The bad input is the partition's slow view in place of its end-of-life view.
 The check named the short late figures, among them ``acq_ready`` at the first

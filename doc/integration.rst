@@ -366,19 +366,29 @@ The end-of-life view (``LEVEL_eol_slow.lib``) carries the grade's
 end-of-life derates in every arc, so a chip times end of life with it as
 delivered and applies no derate of its own to the block. The timer that
 writes the views derates the checks it derives from paths (setup, hold,
-pulse width, period) but not the clock-to-output and clock tree arcs. The
-view script therefore rewrites those arcs from the level's own end-of-life
-timing: at the table's first point (no input transition, no external load)
-each arc takes the level's derated figure, and each step away from that
-point is scaled by the grade's cell factor (1.12 late, 0.95 early). At the
-top, the part of a clock tree arc inside a partition is the partition view's
-latency, which the top's own timing does not derate either.
+pulse width, period) but not the clock-to-output and clock tree arcs, and
+it writes each delay table on points of its own choosing, leaving out those
+where it judges the delay straight (on the top's ``scan_out[11]`` the level's
+own delay bends by 4 ps on each axis between the points it kept). The view
+script therefore writes those arcs again from the level's own end-of-life
+timing, on a grid of seven clock transitions (0 ns, then the standard
+cells' table points up to 1.0 ns) and, for an output, seven loads (the
+output's own capacitance, then the standard cells' points from 0.0234 to
+0.3 pF): each entry is the level's derated figure at that point. The
+written arc must first start where the level's own timing without derates
+starts, which shows that it is the same path. At the top, the part of a
+clock tree arc inside a partition is the partition view's latency, which the
+top's own timing does not derate either. A clock that reaches only
+partitions (the top's ``clk_sample``) is not in the level's latency report,
+so its clock tree arcs keep the timer's points, moved by the derates' change
+at the latest or earliest partition and with their steps scaled by the
+grade's cell factor (1.12 late, 0.95 early).
 
 The project check "End-of-life views" times each view alone, with
 propagated clocks and no derate, against its level at the slow corner with
 the grade, on input-to-register, register-to-output and clock tree paths at
-two loads and transitions. The views agree within 3.3 ps (run record
-"End-of-life views"). The 1.0 views read the outputs up to 0.50 ns early at
+three loads and transitions. The views agree within 0.6 ps (run record
+"End-of-life view tables"). The 1.0 views read the outputs up to 0.50 ns early at
 end of life. Note that the timer reads a view's arcs relative to the block's
 clock pins only with propagated clocks: with ideal clocks it takes the
 view's clock tree latency off every arc. Neither level has a path from an

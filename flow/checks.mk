@@ -161,10 +161,11 @@ checks-scan-data:
 # Each level's end-of-life view, instantiated alone and timed with no derate,
 # against the level itself at the slow corner with the grade's end-of-life
 # derates, on the same ports and constraints: the view's first table point
-# (no transition, no load) and a loaded one (0.2 ns, 0.05 pF). The ports come
-# from a level's longest input-to-register and register-to-output arcs;
-# neither level has a path from input to output.
-EOL_CONDITIONS := table_start 0 0 loaded 0.2 0.05
+# (no transition, no load) and two points between the view's table points
+# (0.2 ns with 0.05 pF, and 0.5 ns with 0.15 pF). The ports come from a
+# level's longest input-to-register and register-to-output arcs; neither
+# level has a path from input to output.
+EOL_CONDITIONS := table_start 0 0 loaded 0.2 0.05 heavy 0.5 0.15
 EOL_PATHS_beam_partition := input sample_valid clk_sample input acq_abort clk_core output acq_ready clk_core clock clk_core clk_core
 EOL_PATHS_imaging_engine := input sample_data[68] clk_sample input line_ready clk_core output shot_angle[0] clk_core \
     output scan_out[11] clk_core output reg_rdata[4] clk_reg clock clk_core clk_core

@@ -8,28 +8,35 @@ read_spef $::env(SPEF)
 # level's own end-of-life timing sets them, and the view is written. The timer
 # that writes a view puts those derates into every check it derives from a
 # path (setup, hold, pulse width, period), but writes the clock-to-output and
-# clock tree arcs from delays without them. Those arcs are therefore derated
-# here, after the view is written:
+# clock tree arcs from delays without them. It also writes each delay table
+# on points of its own choosing, dropping those where it judges the delay
+# straight: on the top's scan_out[11] its rise table kept loads of 0.0015,
+# 0.18 and 0.3 pF and clock transitions of 0, 0.097 and 0.33 ns, and between
+# them the level's own delay bends by 4 ps on each axis. Those arcs are
+# therefore written again here, after the view is written:
 #
 #   1. At the view's first table point (no input transition, no load beyond
-#      the level's own), the level's own timing gives each arc's figure with
-#      the derates (E) and without them (N). N must equal the written table's
-#      first entry, which shows that the arc and the figure are the same path.
-#   2. Each entry v of the arc's delay table becomes E + k (v - N0), where N0
-#      is the first entry and k the grade's cell factor for the arc's side
-#      (late for the late groups, early for the early ones): the table's
-#      steps away from its first point come from the cells that meet the
-#      input transition and the load.
+#      the level's own), the level's own timing without the derates (N) must
+#      equal the written table's first entry, which shows that the arc and
+#      the figure are the same path. The timer writes a clock-to-output arc's
+#      late group as its early group moved by one amount, which reads above
+#      the level's own spread between its latest and earliest arrival (by 0.6
+#      to 10 ps on the top's outputs), so for those arcs the early group's
+#      first entry is held to the level's earliest figure and the late
+#      group's first entry must be no shorter than the level's latest.
+#   2. Each clock-to-output and clock tree table is then written on a grid of
+#      its own: the clock transitions of the standard cells' tables up to
+#      the 1.0 ns transition limit, with 0 ns first, and, for an output, the
+#      standard cells' loads above the output's own capacitance, which comes
+#      first. Each entry is the level's own figure with the grade's derates
+#      at that point: the latest arrival for a late group, the earliest for
+#      an early one, and the clock's latest or earliest latency for a clock
+#      tree arc.
 #
-# The timer writes a clock-to-output arc's late group as its early group
-# moved by one amount, and that amount reads above the level's own spread
-# between its latest and earliest arrival, even with no derate set: by 0.2 ps
-# on a lone flop and by 0.6 to 10 ps on the top's outputs, growing with the
-# delay of the path and with the coupled capacitance of its long nets. So
-# for these arcs step 1 holds the early group's first entry to the level's
-# earliest figure, and the late group must be the early table moved by one
-# amount, and no shorter than the level's latest figure. Step 2 takes only
-# the late table's steps, never its first entry.
+# A clock whose every sink is a macro pin is not in the latency report, so
+# its clock tree arcs keep the timer's points and each entry v becomes
+# E + k (v - N0): E and N0 the figure with and without the derates at the
+# first point, k the grade's cell factor for the arc's side.
 #
 # Transition tables are left as they are, as the derates change no slew. The
 # script stops on any delay arc of another kind, on a figure it cannot find,
@@ -97,6 +104,71 @@ foreach when {early late} {
 # THE VIEW AS THE TIMER WRITES IT
 set raw_view $::env(STAGE_OUTPUT)_written.lib
 write_timing_model -library_name $::env(LEVEL)_eol_$::env(SIGNOFF_ROLE) $raw_view
+
+proc eol_values {lines} {
+    # The numbers of a values(...) block, row by row.
+    set rows {}
+    foreach line $lines {
+        foreach row [regexp -all -inline {"[^"]*"} $line] {
+            lappend rows [split [string trim $row \"] ,]
+        }
+    }
+    return $rows
+}
+
+set in [open $raw_view r]
+set lines [split [read $in] \n]
+close $in
+
+# Table templates: name -> list of {variable first_index}
+set template(scalar) {}
+set current_template ""
+foreach line $lines {
+    if {[regexp {lu_table_template\((\S+)\)} $line -> current_template]} {
+        set template($current_template) {}
+        set variables($current_template) {}
+        continue
+    }
+    if {$current_template eq ""} { continue }
+    if {[regexp {variable_(\d) : (\S+);} $line -> n variable]} {
+        lappend variables($current_template) $variable
+    } elseif {[regexp {index_(\d)\("([^",]+)} $line -> n first]} {
+        lappend template($current_template) [list [lindex $variables($current_template) [expr {$n - 1}]] $first]
+    } elseif {[string match "*\}*" $line]} {
+        set current_template ""
+    }
+}
+
+# Each output's own capacitance, where its written delay tables start their
+# load axis.
+set pin ""
+foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} { continue }
+    if {$pin ne "" && [regexp {^\s*(cell_rise|cell_fall)\((\S+)\)} $line -> table tmpl]} {
+        if {![info exists template($tmpl)]} { error "end-of-life view: table template $tmpl not found" }
+        foreach axis $template($tmpl) {
+            lassign $axis variable axis_start
+            if {$variable ne "total_output_net_capacitance"} { continue }
+            if {[info exists own_load($pin)] && abs($own_load($pin) - $axis_start) > 0.0001} {
+                error "end-of-life view: the delay tables of $pin start their load axis at $own_load($pin) and $axis_start"
+            }
+            set own_load($pin) $axis_start
+        }
+    }
+}
+
+# THE GRID OF STEP 2
+# Clock transitions: 0, then the standard cells' table points up to the
+# transition limit. Loads: the output's own capacitance, then the standard
+# cells' table points.
+set grid_transitions {0 0.0186 0.0966 0.174 0.3294 0.6408 1.0}
+set grid_loads {0.0234 0.039 0.0648 0.108 0.18 0.3}
+foreach pin [array names own_load] {
+    if {$own_load($pin) >= [lindex $grid_loads 0]} {
+        error "end-of-life view: output $pin has its own capacitance $own_load($pin), above the grid's first load"
+    }
+    set load_axis($pin) [concat [list $own_load($pin)] $grid_loads]
+}
 
 # 1. THE LEVEL'S OWN FIGURES
 # At the table's first point: no input transition (none is set) and no load
@@ -182,8 +254,47 @@ proc eol_sink_arrivals {array_name} {
         }
     }
 }
+# The level's own figures with the derates at the first point and on the
+# grid, then without them at the first point.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        set name [get_full_name $source]
+        if {[llength [get_ports -quiet $name]] == 1 && [lsearch -exact $clock_ports $name] < 0} { lappend clock_ports $name }
+    }
+}
 eol_figures derated
 eol_sink_arrivals derated_sinks
+set load_count 1
+foreach pin [array names load_axis] { set load_count [llength $load_axis($pin)] }
+for {set ti 0} {$ti < [llength $grid_transitions]} {incr ti} {
+    foreach port $clock_ports { set_input_transition [lindex $grid_transitions $ti] [get_ports $port] }
+    for {set li 0} {$li < $load_count} {incr li} {
+        foreach pin [array names load_axis] {
+            set_load [expr {[lindex $load_axis($pin) $li] - $own_load($pin)}] [get_ports $pin]
+        }
+        array unset point
+        eol_figures point
+        foreach key [array names point] {
+            if {![string is double -strict $point($key)]} {
+                error "end-of-life view: figure $key reads '$point($key)' at grid point $ti,$li"
+            }
+            set grid($key,$ti,$li) $point($key)
+        }
+    }
+}
+foreach port $clock_ports { set_input_transition 0 [get_ports $port] }
+set_load 0 [all_outputs]
+# The grid's first point is the first point as timed above.
+set worst_first 0.0
+foreach key [array names derated] {
+    if {![info exists grid($key,0,0)]} { error "end-of-life view: figure $key is missing at the grid's first point" }
+    set gap [expr {abs($grid($key,0,0) - $derated($key))}]
+    if {$gap > $worst_first} { set worst_first $gap }
+}
+if {$worst_first > 0.0001} {
+    error "end-of-life view: the grid's first point differs from the level's first point by $worst_first ns"
+}
 unset_timing_derate
 eol_figures nominal
 eol_sink_arrivals nominal_sinks
@@ -195,46 +306,41 @@ foreach key [array names derated] {
     }
 }
 
-# 2. THE DERATED ARCS
-proc eol_values {lines} {
-    # The numbers of a values(...) block, row by row.
-    set rows {}
-    foreach line $lines {
-        foreach row [regexp -all -inline {"[^"]*"} $line] {
-            lappend rows [split [string trim $row \"] ,]
-        }
-    }
-    return $rows
-}
+# 3. THE WRITTEN ARCS
+# Two templates of this script's own, placed before the timer's; an
+# output's table gives its load axis in the table.
+set grid_template_lines [list \
+    "  lu_table_template(eol_grid_delay) \{" \
+    "    variable_1 : input_net_transition;" \
+    "    variable_2 : total_output_net_capacitance;" \
+    "    index_1(\"[join $grid_transitions ,]\");" \
+    "    index_2(\"[join [concat [list 0.001] $grid_loads] ,]\");" \
+    "  \}" \
+    "  lu_table_template(eol_grid_tree) \{" \
+    "    variable_1 : input_net_transition;" \
+    "    index_1(\"[join $grid_transitions ,]\");" \
+    "  \}"]
 
-set in [open $raw_view r]
-set lines [split [read $in] \n]
-close $in
-
-# Table templates: name -> list of {variable first_index}
-set template(scalar) {}
-set current_template ""
-foreach line $lines {
-    if {[regexp {lu_table_template\((\S+)\)} $line -> current_template]} {
-        set template($current_template) {}
-        set variables($current_template) {}
-        continue
+proc eol_write_rows {rows indent} {
+    # Same layout as the timer writes: one row a line, continued by a
+    # backslash, the last closing the values.
+    set out {}
+    set count [llength $rows]
+    for {set r 0} {$r < $count} {incr r} {
+        set head [expr {$r == 0 ? "${indent}values(" : $indent}]
+        set tail [expr {$r == $count - 1 ? ");" : ",\\"}]
+        lappend out "$head\"[join [lindex $rows $r] ,]\"$tail"
     }
-    if {$current_template eq ""} { continue }
-    if {[regexp {variable_(\d) : (\S+);} $line -> n variable]} {
-        lappend variables($current_template) $variable
-    } elseif {[regexp {index_(\d)\("([^",]+)} $line -> n first]} {
-        lappend template($current_template) [list [lindex $variables($current_template) [expr {$n - 1}]] $first]
-    } elseif {[string match "*\}*" $line]} {
-        set current_template ""
-    }
+    return $out
 }
 
 set out_lines {}
 set pin ""
 set pin_cap ""
 set group ""
-set scaled 0
+set gridded 0
+set stepped 0
+set templates_placed 0
 set worst_match 0.0
 set worst_late_move 0.0
 set worst_late_arc none
@@ -242,6 +348,10 @@ set i 0
 set n [llength $lines]
 while {$i < $n} {
     set line [lindex $lines $i]
+    if {!$templates_placed && [regexp {^\s*lu_table_template\(} $line]} {
+        lappend out_lines {*}$grid_template_lines
+        set templates_placed 1
+    }
     if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
         set pin_cap ""
     }
@@ -257,9 +367,8 @@ while {$i < $n} {
         regexp {timing_type : (\S+);} $line -> type
         if {[string match "*sdf_cond*" $line]} { set early 1 }
     }
-    if {[regexp {^\s*(cell_rise|cell_fall)\((\S+)\)} $line -> table tmpl]} {
-        # A delay table: gather its values block.
-        lappend out_lines $line
+    if {[regexp {^(\s*)(cell_rise|cell_fall)\((\S+)\)} $line -> table_indent table tmpl]} {
+        # A delay table: gather its block up to the end of its values.
         incr i
         set block {}
         while {$i < $n} {
@@ -268,17 +377,19 @@ while {$i < $n} {
             incr i
             if {[string match "*);*" $v]} { break }
         }
+        set indent [lindex [regexp -inline {^\s*} [lindex $block 0]] 0]
         set side [expr {$early ? "early" : "late"}]
         set rf [expr {$table eq "cell_rise" ? "rise" : "fall"}]
+        set tree 0
         switch -- $type {
             rising_edge - falling_edge {
                 set edge [expr {$type eq "rising_edge" ? "rise" : "fall"}]
                 set key "$pin,$related,$edge,$rf,$side"
             }
             min_clock_tree_path - max_clock_tree_path {
-                set tree_side [expr {$type eq "min_clock_tree_path" ? "early" : "late"}]
-                set key "tree,$pin,$rf,$tree_side"
-                set side $tree_side
+                set side [expr {$type eq "min_clock_tree_path" ? "early" : "late"}]
+                set key "tree,$pin,$rf,$side"
+                set tree 1
             }
             default {
                 error "end-of-life view: pin $pin has a delay arc of type '$type' from '$related', which this script does not derate"
@@ -286,9 +397,22 @@ while {$i < $n} {
         }
         set rows [eol_values $block]
         set first [lindex $rows 0 0]
-        if {![info exists derated($key)] && [string match "tree,*" $key]} {
-            # Clock with only macro sinks: move the arc by the derates' change
-            # at its extreme sink.
+        if {![info exists template($tmpl)]} { error "end-of-life view: table template $tmpl not found" }
+        foreach axis $template($tmpl) {
+            lassign $axis variable axis_start
+            switch -- $variable {
+                input_net_transition { set expected 0.0 }
+                total_output_net_capacitance { set expected $pin_cap }
+                default { error "end-of-life view: table template $tmpl has axis $variable" }
+            }
+            if {abs($axis_start - $expected) > 0.0001} {
+                error "end-of-life view: table $tmpl of $key starts its $variable axis at $axis_start, not $expected"
+            }
+        }
+        if {$tree && ![info exists derated($key)]} {
+            # Clock with only macro sinks: the timer's points, each entry
+            # moved by the derates' change at the extreme sink and its step
+            # scaled by the grade's cell factor.
             lassign [split $key ,] - port rf_key tree_side
             set sink_key "$port,$rf_key,$tree_side"
             if {![info exists nominal_sinks($sink_key)]} {
@@ -303,81 +427,66 @@ while {$i < $n} {
             if {![string is double -strict $nominal_arrival] || ![string is double -strict $derated_arrival]} {
                 error "end-of-life view: sink $sink of $key has arrivals '$nominal_arrival' and '$derated_arrival'"
             }
-            set nominal($key) $first
-            set derated($key) [expr {$first + $derated_arrival - $nominal_arrival}]
             puts "end-of-life view: $key has only macro sinks; moved by [format %.5f [expr {$derated_arrival - $nominal_arrival}]] ns at $sink"
+            set moved [expr {$first + $derated_arrival - $nominal_arrival}]
+            set k $eol_step($side)
+            set new_rows [lmap row $rows { lmap v $row { format %.5f [expr {$moved + $k * ($v - $first)}] } }]
+            lappend out_lines $line
+            lappend out_lines {*}[eol_write_rows $new_rows $indent]
+            incr stepped
+            continue
         }
         if {![info exists derated($key)]} {
             error "end-of-life view: no figure of the level for the arc $key"
         }
-        if {![info exists template($tmpl)]} { error "end-of-life view: table template $tmpl not found" }
-        foreach axis $template($tmpl) {
-            lassign $axis variable axis_start
-            switch -- $variable {
-                input_net_transition { set expected 0.0 }
-                total_output_net_capacitance { set expected $pin_cap }
-                default { error "end-of-life view: table template $tmpl has axis $variable" }
-            }
-            if {abs($axis_start - $expected) > 0.0001} {
-                error "end-of-life view: table $tmpl of $key starts its $variable axis at $axis_start, not $expected"
-            }
-        }
-        if {[string match "tree,*" $key] || $side eq "early"} {
+        # Step 1: the written arc is the level's path.
+        if {$tree || $side eq "early"} {
             set match [expr {abs($first - $nominal($key))}]
             if {$match > $worst_match} { set worst_match $match }
             if {$match > $eol_tolerance} {
                 error "end-of-life view: arc $key starts at $first in the written view, against $nominal($key) in the level's own timing"
             }
-            set early_rows($key) $rows
         } else {
-            set early_key [string range $key 0 end-4]early
-            if {![info exists early_rows($early_key)]} {
-                error "end-of-life view: the late group of $key comes before its early group"
-            }
-            set late_entries [concat {*}$rows]
-            set early_entries [concat {*}$early_rows($early_key)]
-            if {[llength $late_entries] != [llength $early_entries]} {
-                error "end-of-life view: the late and early tables of $key differ in size"
-            }
-            set moves [lsort -real [lmap v $late_entries e $early_entries { expr {$v - $e} }]]
-            set spread [expr {[lindex $moves end] - [lindex $moves 0]}]
-            if {$spread > $eol_tolerance} {
-                error "end-of-life view: the late table of $key is not its early table moved by one amount (spread [format %.5f $spread] ns)"
-            }
             if {$first < $nominal($key) - $eol_tolerance} {
                 error "end-of-life view: arc $key starts at $first in the written view, shorter than $nominal($key) in the level's own timing"
             }
             set move [expr {$first - $nominal($key)}]
             if {$move > $worst_late_move} { set worst_late_move $move; set worst_late_arc $key }
         }
-        set k $eol_step($side)
+        # Step 2: the level's own figures on the grid.
         set new_rows {}
-        foreach row $rows {
-            set new_row {}
-            foreach v $row {
-                lappend new_row [format %.5f [expr {$derated($key) + $k * ($v - $first)}]]
+        for {set ti 0} {$ti < [llength $grid_transitions]} {incr ti} {
+            if {$tree} {
+                lappend new_rows [format %.5f $grid($key,$ti,0)]
+            } else {
+                set row {}
+                for {set li 0} {$li < $load_count} {incr li} {
+                    lappend row [format %.5f $grid($key,$ti,$li)]
+                }
+                lappend new_rows $row
             }
-            lappend new_rows "\"[join $new_row ,]\""
         }
-        # Same layout as the timer writes: one row a line, continued by a
-        # backslash, the last closing the values.
-        set indent [lindex [regexp -inline {^\s*} [lindex $block 0]] 0]
-        set count [llength $new_rows]
-        for {set r 0} {$r < $count} {incr r} {
-            set head [expr {$r == 0 ? "${indent}values(" : $indent}]
-            set tail [expr {$r == $count - 1 ? ");" : ",\\"}]
-            lappend out_lines "$head[lindex $new_rows $r]$tail"
+        if {$tree} {
+            lappend out_lines "$table_indent$table\(eol_grid_tree) \{"
+            lappend out_lines {*}[eol_write_rows [list $new_rows] $indent]
+        } else {
+            if {![info exists load_axis($pin)]} { error "end-of-life view: no load axis for $pin" }
+            lappend out_lines "$table_indent$table\(eol_grid_delay) \{"
+            lappend out_lines "${indent}index_2(\"[join $load_axis($pin) ,]\");"
+            lappend out_lines {*}[eol_write_rows $new_rows $indent]
         }
-        incr scaled
+        incr gridded
         continue
     }
     lappend out_lines $line
     incr i
 }
-if {$scaled == 0} { error "end-of-life view: no delay table was derated" }
+if {$gridded == 0} { error "end-of-life view: no delay table was written on the grid" }
+if {!$templates_placed} { error "end-of-life view: the written view has no table template" }
 set out [open $::env(STAGE_OUTPUT).lib w]
 puts -nonewline $out [join $out_lines \n]
 close $out
 file delete $raw_view
-puts "end-of-life view: derated $scaled delay tables; the written view's early and clock tree first entries were within [format %.4f $worst_match] ns of the level's own timing"
+puts "end-of-life view: wrote $gridded delay tables on the grid from the level's own figures, and moved $stepped clock tree tables of macro-only clocks"
+puts "end-of-life view: the written view's early and clock tree first entries were within [format %.4f $worst_match] ns of the level's own timing"
 puts "end-of-life view: the written late groups started up to [format %.4f $worst_late_move] ns after the level's own latest figures ($worst_late_arc), not taken into the view"
