@@ -190,6 +190,14 @@ ECO_HOLD_MARGIN_beam_partition := 0.1
 CONSTANT_PORTS_beam_partition := test_mode
 ECO_FILES_beam_partition := flow/clock_nets.tcl tools/route_hooks.tcl
 
+# HOLD REPAIR AT MISSED ENDS ONLY
+# A level lists in HOLD_MISSED_STAGES_level the stages (global_route, eco)
+# whose hold repair mends only the ends that miss its margin; see
+# flow/repair.tcl.
+hold_missed_only = $(if $(filter $(2),$(HOLD_MISSED_STAGES_$(1))),1)
+hold_missed_setting = $(if $(filter $(2),$(HOLD_MISSED_STAGES_$(1))), hold-missed-only)
+hold_missed_files = $(if $(filter $(2),$(HOLD_MISSED_STAGES_$(1))), tools/route_hooks.tcl)
+
 define routed_stages
 $(1)_routed_settings = $$($(1)_settings) $$(LIBERTY_FAST_$(1)) $$(CTS_CLUSTER_SIZE_$(1)) $$(CTS_MAX_SKEW_$(1)) $$(CTS_MAX_SLEW_$(1)) $$(CTS_BUFFER_DISTANCE_$(1)) $$(CTS_MAX_LOAD_$(1)) $$(CTS_CELLS_$(1)) $$(TRUNK_LAYERS_$(1)) $$(MEMORY_CLOCK_SLEW_$(1)) $$(SETUP_MARGIN_$(1)) $$(HOLD_MARGIN_$(1)) $$(MEMORY_HOLD_MARGIN_$(1)) $$(CAP_MARGIN_$(1)) $$(SLEW_MARGIN_$(1))$$(if $$(HOLD_DONT_USE_$(1)), $$(HOLD_DONT_USE_$(1)))$$(if $$(CTS_WIDE_CELL_$(1)), $$(CTS_WIDE_CELL_$(1)) $$(CTS_WIDE_SHARE_$(1)) $$(CTS_MAX_FANOUT_$(1)) $$(CTS_REPEATER_$(1)) $$(CTS_ESTIMATE_FACTOR_$(1)))
 $(1)_routed_env = $$($(1)_env) LIBERTY_FAST="$$(LIBERTY_FAST_$(1))" SIGNOFF_MODE=eol SIGNOFF_ROLE=slow \
@@ -205,9 +213,9 @@ build/$(1)/4_1_clock_tree.odb: build/$(1)/stamps/clock_tree
 	$$($(1)_routed_env) STAGE_INPUT=build/$(1)/3_2_detail_place.odb STAGE_OUTPUT=build/$(1)/4_1_clock_tree $$(PNR) -log build/$(1)/4_1_clock_tree.log $$(CLOCK_TREE_SCRIPT_$(1))
 
 build/$(1)/stamps/global_route: FORCE $$(TREE_$(1)) $$($(1)_views)
-	@flow/stamp.sh $$@ "$$($(1)_routed_settings)" $$(TREE_$(1)) $$($(1)_views) $$(OPEN) $$(GLOBAL_ROUTE_SCRIPT_$(1)) flow/repair.tcl constraints/$(1).sdc $$(GRADE)
+	@flow/stamp.sh $$@ "$$($(1)_routed_settings)$$(call hold_missed_setting,$(1),global_route)" $$(TREE_$(1)) $$($(1)_views) $$(OPEN) $$(GLOBAL_ROUTE_SCRIPT_$(1)) flow/repair.tcl constraints/$(1).sdc $$(GRADE)$$(call hold_missed_files,$(1),global_route)
 build/$(1)/5_1_global_route.odb: build/$(1)/stamps/global_route
-	$$($(1)_routed_env) STAGE_INPUT=$$(TREE_$(1)) STAGE_OUTPUT=build/$(1)/5_1_global_route $$(PNR) -log build/$(1)/5_1_global_route.log $$(GLOBAL_ROUTE_SCRIPT_$(1))
+	$$($(1)_routed_env) HOLD_MISSED_ONLY=$$(call hold_missed_only,$(1),global_route) STAGE_INPUT=$$(TREE_$(1)) STAGE_OUTPUT=build/$(1)/5_1_global_route $$(PNR) -log build/$(1)/5_1_global_route.log $$(GLOBAL_ROUTE_SCRIPT_$(1))
 
 build/$(1)/stamps/detail_route: FORCE build/$(1)/5_1_global_route.odb $$($(1)_views)
 	@flow/stamp.sh $$@ "$$($(1)_routed_settings)" build/$(1)/5_1_global_route.odb $$($(1)_views) $$(OPEN) flow/detail_route.tcl
@@ -220,9 +228,9 @@ build/$(1)/5_3_fill.odb: build/$(1)/stamps/fill
 	$$($(1)_routed_env) STAGE_INPUT=build/$(1)/5_2_detail_route.odb STAGE_OUTPUT=build/$(1)/5_3_fill $$(PNR) -log build/$(1)/5_3_fill.log flow/fill.tcl
 
 build/$(1)/stamps/eco: FORCE build/$(1)/5_3_fill.odb $$($(1)_views)
-	@flow/stamp.sh $$@ "$$($(1)_routed_settings) $$(ECO_SETUP_MARGIN_$(1)) $$(ECO_CAP_MARGIN_$(1))$$(if $$(RC_CORNERS_$(1)), $$(RC_CORNERS_$(1)))$$(if $$(CLOCK_BALANCE_WINDOW_$(1)), $$(CLOCK_BALANCE_WINDOW_$(1)) $$(CLOCK_BALANCE_CELLS_$(1)) $$(ECO_CLOCK_LOAD_$(1)) $$(ECO_CLOCK_FACTOR_$(1)) $$(ECO_CLOCK_ESTIMATE_$(1)) $$(ECO_HOLD_MARGIN_$(1)) $$(CONSTANT_PORTS_$(1)))" build/$(1)/5_3_fill.odb $$($(1)_views) $$(OPEN) flow/eco.tcl $$(ECO_FILES_$(1)) flow/repair.tcl constraints/$(1).sdc $$(GRADE)$$(if $$(RC_CORNERS_$(1)), flow/spef_corner.py)
+	@flow/stamp.sh $$@ "$$($(1)_routed_settings) $$(ECO_SETUP_MARGIN_$(1)) $$(ECO_CAP_MARGIN_$(1))$$(if $$(RC_CORNERS_$(1)), $$(RC_CORNERS_$(1)))$$(if $$(CLOCK_BALANCE_WINDOW_$(1)), $$(CLOCK_BALANCE_WINDOW_$(1)) $$(CLOCK_BALANCE_CELLS_$(1)) $$(ECO_CLOCK_LOAD_$(1)) $$(ECO_CLOCK_FACTOR_$(1)) $$(ECO_CLOCK_ESTIMATE_$(1)) $$(ECO_HOLD_MARGIN_$(1)) $$(CONSTANT_PORTS_$(1)))$$(call hold_missed_setting,$(1),eco)" build/$(1)/5_3_fill.odb $$($(1)_views) $$(OPEN) flow/eco.tcl $$(ECO_FILES_$(1)) flow/repair.tcl constraints/$(1).sdc $$(GRADE)$$(if $$(RC_CORNERS_$(1)), flow/spef_corner.py)$$(call hold_missed_files,$(1),eco)
 build/$(1)/5_4_eco.odb: build/$(1)/stamps/eco
-	$$($(1)_routed_env) SETUP_MARGIN=$$(ECO_SETUP_MARGIN_$(1)) CAP_MARGIN=$$(ECO_CAP_MARGIN_$(1)) RC_CORNERS="$$(RC_CORNERS_$(1))" \
+	$$($(1)_routed_env) HOLD_MISSED_ONLY=$$(call hold_missed_only,$(1),eco) SETUP_MARGIN=$$(ECO_SETUP_MARGIN_$(1)) CAP_MARGIN=$$(ECO_CAP_MARGIN_$(1)) RC_CORNERS="$$(RC_CORNERS_$(1))" \
 	    CLOCK_BALANCE_WINDOW=$$(CLOCK_BALANCE_WINDOW_$(1)) CLOCK_BALANCE_CELLS="$$(CLOCK_BALANCE_CELLS_$(1))" ECO_CLOCK_LOAD=$$(ECO_CLOCK_LOAD_$(1)) \
 	    ECO_CLOCK_FACTOR=$$(ECO_CLOCK_FACTOR_$(1)) ECO_CLOCK_ESTIMATE=$$(ECO_CLOCK_ESTIMATE_$(1)) ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN_$(1)) CONSTANT_PORTS="$$(CONSTANT_PORTS_$(1))" STAGE_INPUT=build/$(1)/5_3_fill.odb STAGE_OUTPUT=build/$(1)/5_4_eco $$(PNR) -log build/$(1)/5_4_eco.log flow/eco.tcl
 

@@ -16,7 +16,16 @@ if {[info exists ::env(HOLD_DONT_USE)] && $::env(HOLD_DONT_USE) ne ""} {
     set hold_dont_use [get_lib_cells $::env(HOLD_DONT_USE)]
     set_dont_use $hold_dont_use
 }
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+# A stage that the level names in HOLD_MISSED_STAGES repairs only the ends
+# that miss the margin: elsewhere the repair also pads ends that meet it
+# narrowly, and at the top's global route and routed ECO of release 1.3 it
+# added 700 and 625 hold buffers for 129 and 17 ends that missed.
+if {[info exists ::env(HOLD_MISSED_ONLY)] && $::env(HOLD_MISSED_ONLY) eq "1"} {
+    source tools/route_hooks.tcl
+    repair_missed_holds $::env(HOLD_MARGIN)
+} else {
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+}
 if {[llength $hold_dont_use]} {
     unset_dont_use $hold_dont_use
 }

@@ -52,6 +52,10 @@ TRUNK_LAYERS_imaging_engine := Metal4-Metal5
 # cost about 500 more cells for no better slack at sign-off.
 SETUP_MARGIN_imaging_engine := 0.15
 HOLD_MARGIN_imaging_engine := 0.06
+# Global route and the routed ECO mend only the ends that miss: padding the
+# ends that meet the margin narrowly took 700 and 625 hold buffers there
+# for 129 and 17 ends (release 1.3).
+HOLD_MISSED_STAGES_imaging_engine := global_route eco
 MEMORY_HOLD_MARGIN_imaging_engine := 0.15
 CAP_MARGIN_imaging_engine := 20
 SLEW_MARGIN_imaging_engine := 10
