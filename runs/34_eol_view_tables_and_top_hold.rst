@@ -61,14 +61,13 @@ The view check gains a third condition between the table points on both
 axes, 0.5 ns with 0.15 pF. On the release's layouts (``make
 checks-eol-views`` after the views were written again):
 
-=============================== =============== ======= ======= =======
-level                           worst figure    first   loaded  heavy
-=============================== =============== ======= ======= =======
-``beam_partition``              view - level    0.0     -0.0    -0.6 ps
-``imaging_engine``              view - level    0.0     -0.1    -0.4 ps
-``imaging_engine``              ``scan_out[11]`` 0.0    -0.0    -0.1 ps
-                                late
-=============================== =============== ======= ======= =======
+==================== ========================= ======== ======== ========
+level                figure, view - level (ps)  first    loaded   heavy
+==================== ========================= ======== ======== ========
+``beam_partition``   worst of all               0.0      -0.0     -0.6
+``imaging_engine``   worst of all               0.0      -0.1     -0.4
+``imaging_engine``   ``scan_out[11]`` late      0.0      -0.0     -0.1
+==================== ========================= ======== ======== ========
 
 The check passed (tolerance 5 ps). With the partition's slow view in place
 of its end-of-life view, the self-test still fails as expected.

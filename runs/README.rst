@@ -10,9 +10,9 @@ final density overflow. From run 11 on the partition is routed, and from
 run 21 the top, and WNS, TNS and hold are the sign-off's worst over every
 mode and corner on its own extraction, overflow is that of global routing,
 and DRC counts the router's violations. Runs 30 and 31 give the flow's own
-end-of-life slack on its own extraction, and runs 32 to 65 sign-off's (runs
-37 to 39, 43, 44, 46, 48, 49, 51 to 57, 61, 62 and 64 from its slack and
-electrical checks alone, runs 45, 59 and 60 also from its clock and power
+end-of-life slack on its own extraction, and runs 32 to 69 sign-off's (runs
+37 to 39, 43, 44, 46, 48, 49, 51 to 57, 61, 62, 64 and 66 to 68 from its
+slack and electrical checks alone, runs 45, 59 and 60 also from its clock and power
 checks, run 41 from its mutant check alone). Runs 47, 50 and 63 stopped being
 judged at global routing.
 
@@ -160,6 +160,12 @@ run   level          change                                  stage        WNS (n
                      (97e33f6)                               sizing                                                                   main
 65    imaging_engine whole sign-off with --record, then the  routed,      +0.086    0          +0.028 79          0     1,071,637     Release 1.3
                      release run of f7fa66c                  sizing
+66    imaging_engine hold repair at missed ends at global    routed,      +0.099    0          +0.016 79          0     not recorded  End-of-life view tables and
+                     route and routed ECO (4207ce7)          sizing                                                                   top hold at missed ends
+67    beam_partition second clock balance after the ECO's    routed, ECO  +0.060    0          +0.056 0           0     not recorded  End-of-life view tables and
+                     splits (trial)                                                                                                   top hold at missed ends
+68    imaging_engine top on the second balance's partition   routed,      +0.095    0          -0.024 115         0     not recorded  End-of-life view tables and
+                     views, built from its floorplan         sizing                                                                   top hold at missed ends
 ===== ============== ======================================= ============ ========= ========== ====== =========== ===== ============= ===========================
 
 WNS and TNS are the worst over all path groups of the level. Cell area is the
