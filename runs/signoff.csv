@@ -16,16 +16,16 @@ beam_partition,timed_endpoints,16326
 beam_partition,wire_length_um,668288
 imaging_engine,bench_angle_cycles,16399
 imaging_engine,bench_turnaround_cycles,31718
-imaging_engine,cell_area_um2,1.07164e+06
+imaging_engine,cell_area_um2,1.05261e+06
 imaging_engine,core_area_um2,6.82785e+06
 imaging_engine,die_area_um2,6.8702e+06
 imaging_engine,excepted_endpoints,17136
 imaging_engine,exceptions,12
-imaging_engine,hold_slack_ns,0.028141
+imaging_engine,hold_slack_ns,0.016204
 imaging_engine,max_delays_ns,14.8
 imaging_engine,period_ns,8.333
-imaging_engine,power_mw,66.9588
-imaging_engine,setup_slack_ns,0.085636
+imaging_engine,power_mw,66.8989
+imaging_engine,setup_slack_ns,0.099284
 imaging_engine,synth_cells,40329
 imaging_engine,timed_endpoints,57723
-imaging_engine,wire_length_um,4.3854e+06
+imaging_engine,wire_length_um,4.37322e+06
