@@ -443,6 +443,12 @@ pin of every partition, beside each gate that a partition drives and beside
 each input port, since both the partitions and the top are seen through
 abstracts without antenna values.
 
+At global route and in the routed ECO the top repairs hold only at the ends
+that miss its margin of 0.06 (0.15 more into the memories): the repair's
+stock call also pads the ends that meet the margin narrowly, which in
+release 1.3 took 1,325 hold buffers at those two stages for 146 ends that
+missed (run record "End-of-life view tables and top hold at missed ends").
+
 The shared repair on the routed database is followed by an ECO of the top's
 own on the same database:
 
@@ -526,13 +532,13 @@ location after global placement, as each level's own section describes.
 Planned size
 ------------
 
-.. figures from python3 flow/cell_counts.py (make runs) on the layouts of the release run of commit f7fa66c
+.. figures from python3 flow/cell_counts.py (make runs) on the layouts of the release run of commit 0217f0c
 
 The requirements estimate about 68,000 placed instances for the whole block,
 about 13,000 cells for each partition and 16,000 for the top's own logic.
 The design as built is about 70% larger at the least number of ray-marcher
 lanes that the requirements accept (``RAY_LANES`` = 4), so we plan with the
-sizes counted on the layouts of the release run (commit f7fa66c). Counts are standard
+sizes counted on the layouts of the release run (commit 0217f0c). Counts are standard
 cells, without fill, decap cells and macros. The routed counts include the
 clock trees, repair, hold and antenna cells.
 
@@ -540,8 +546,8 @@ clock trees, repair, hold and antenna cells.
 level               synthesized  routed       copies routed, all copies
 =================== ============ ============ ====== ======================
 ``beam_partition``  10,106       14,223       4      56,892
-``imaging_engine``  40,329       56,516       1      56,516
-block               80,753                           113,408 and 18 SRAMs
+``imaging_engine``  40,329       55,257       1      55,257
+block               80,753                           112,149 and 18 SRAMs
 =================== ============ ============ ====== ======================
 
 The partition is near its estimate. The gap lies in the top's own logic, for
@@ -554,25 +560,25 @@ two reasons:
   compounding with 3,528 and the register port with 2,140. A cell counts
   with the unit whose registers or memories its outputs reach through logic
   alone, and 358 that reach more than one unit are counted apart.
-- From synthesis to the routed database the top grows by 16,187 cells (40%)
+- From synthesis to the routed database the top grows by 14,928 cells (37%)
   and the partition by 4,117 (41%), mostly in repair and hold buffers and
   the clock trees:
 
 =================================== ================== ==================
 cells added after synthesis         ``beam_partition`` ``imaging_engine``
 =================================== ================== ==================
-hold buffers and delay cells        359                3,069
-repair buffers                      2,794              5,985
+hold buffers and delay cells        359                1,853
+repair buffers                      2,794              5,980
 clock tree                          703                2,731
 logic remapped by repair            37                 3,325
 scan enable tree and scan outputs   169                1,190
 antenna diodes                      109                778
-repeaters on long routed nets       0                  691
+repeaters on long routed nets       0                  654
 lockup latches and their ties       4                  4
 =================================== ================== ==================
 
 Repair also removes or replaces synthesized cells, so the rows add up to
-more than the growth: 10,048 of the partition's synthesized cells and 38,743
+more than the growth: 10,048 of the partition's synthesized cells and 38,742
 of the top's remain in the routed databases. The added cells are known by
 the names that the flow's steps give them. The run record "Ray-marcher lanes
 and the cell count" measured about 5,500 synthesized cells for each further

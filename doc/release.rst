@@ -8,6 +8,73 @@ The imaging engine goes to chip integration as the top level
 builds is committed, so the hand-off views of a release come from a rebuild
 of its commit by ``make signoff`` or ``make handoff``.
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 is commit 0217f0c. Its release run, ``make signoff`` on a
+clean clone of that commit with an empty build folder and an empty home
+folder, took 59 minutes and ended with exit status 0 (run record
+"Release 1.3.1"). It completes release 1.3, whose run had failed the
+project's end-of-life view check, and brings the top's routed cells under
+the 56,000 aimed at. The partition's layout is that of 1.3 (the same DEF);
+of its views only the end-of-life view's tables differ.
+
+What changed since 1.3, and why:
+
+- The end-of-life view writes each clock-to-output and clock tree table
+  again on a grid of seven clock transitions and seven loads, each entry
+  from the level's own timing with the grade's derates. The timer chooses a
+  table's points itself and leaves out those where it judges the delay
+  straight; between the points it kept for the top's ``scan_out[11]`` the
+  top's own delay bends by about 4 ps on each axis, so the 1.3 view read
+  9.3 ps short at the check's loaded point. The view check gains a third
+  point between the table points (0.5 ns, 0.15 pF).
+- At the top's global route and in its routed ECO, hold is repaired only at
+  the ends that miss the margin. The stock repair had padded 1,325 hold
+  buffers there for 146 ends that missed it (run record "End-of-life view
+  tables and top hold at missed ends").
+
+================================== ============= ============= =============
+figure                             1.3           1.3.1         change
+================================== ============= ============= =============
+top routed standard cells          56,516        55,257        -2.2%
+top hold buffers and delay cells   3,069         1,853         -39.6%
+top cell area                      1,071,637 um2 1,052,608 um2 -1.8%
+top power                          66.959 mW     66.899 mW     -0.1%
+top clock power                    15.079 mW     15.066 mW     -0.1%
+top sequential power               12.922 mW     12.922 mW     0
+top combinational power            2.198 mW      2.151 mW      -2.1%
+top memory and partition power     36.761 mW     36.761 mW     0
+top setup / hold slack             +0.086/+0.028 +0.099/+0.016
+flat ``clk_core`` skew, slow       0.519 ns      0.480 ns
+flat end-of-life hold, fast        +0.069 ns     +0.016 ns
+end-of-life views, worst figure    -9.3 ps       -0.6 ps
+against the level
+================================== ============= ============= =============
+
+The partition's figures are those of 1.3: setup +0.109 ns, hold +0.067 ns,
+9.125 mW, 55.70% utilization.
+
+================== ============= ==============================================
+level              verdict       checks
+================== ============= ==============================================
+``beam_partition`` SIGNOFF PASS  30 passed; setup +0.109 ns, hold +0.067 ns
+``imaging_engine`` SIGNOFF PASS  31 passed; mutants 26 of 30 (19 of 20 in
+                                 control logic); setup +0.099 ns, hold
+                                 +0.016 ns
+================== ============= ==============================================
+
+Every project check passes, so the pending rows ``checks-eol-views`` and
+``routed-cells`` are gone. Open: the top's route overflow (its pending row
+``route-overflow``: 86 tracks on 79 edges at the end of the router's own
+repair, 84 on 83 after the stage's timing repairs), and, as in 1.3, the
+partition's view window of 0.355 ns against its 0.35 ns share, the rtl
+check's 49 top compare points on random simulation, the partition's own
+bench alone at a release's bars, the test-enable mutant of the partition,
+the instance count and the bench time. Tie groups have no bound on their
+spread: on a trial top that was not kept, one group of reset pins broke the
+slew limit.
+
 Release 1.3
 -----------
 

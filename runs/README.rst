@@ -166,6 +166,8 @@ run   level          change                                  stage        WNS (n
                      splits (trial)                                                                                                   top hold at missed ends
 68    imaging_engine top on the second balance's partition   routed,      +0.095    0          -0.024 115         0     not recorded  End-of-life view tables and
                      views, built from its floorplan         sizing                                                                   top hold at missed ends
+69    imaging_engine whole sign-off with --record, then the  routed,      +0.099    0          +0.016 79          0     1,052,608     Release 1.3.1
+                     release run of 0217f0c                  sizing
 ===== ============== ======================================= ============ ========= ========== ====== =========== ===== ============= ===========================
 
 WNS and TNS are the worst over all path groups of the level. Cell area is the
