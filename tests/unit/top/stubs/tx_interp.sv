@@ -2,6 +2,9 @@
 module tx_interp (
   input  logic        clk,
   input  logic        rst_n,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic        test_en,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        start,
   input  logic        metal,
   input  logic [3:0]  angle,
