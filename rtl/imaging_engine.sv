@@ -53,13 +53,14 @@ module imaging_engine #(
   // =========================================================================
 
   logic core_rst_n;
-  logic core_link_rst_n;
   logic reg_rst_n;
   logic reg_link_rst_n;
   logic link_rst_in_n;
   logic test_en;
 
-  // The register-port crossing is cleared at both ends by either reset.
+  // A core reset also clears the register side of the register-port
+  // crossing. A register-port reset reaches the core end only through the
+  // request synchronizer, never as an asynchronous clear of core flops.
   assign link_rst_in_n = rst_core_n & rst_reg_n;
   assign test_en       = scan_en | test_mode;
 
@@ -68,13 +69,6 @@ module imaging_engine #(
     .rst_in_n  (rst_core_n),
     .test_mode (test_mode),
     .rst_out_n (core_rst_n)
-  );
-
-  reset_sync u_core_link_rst (
-    .clk       (clk_core),
-    .rst_in_n  (link_rst_in_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_link_rst_n)
   );
 
   reset_sync u_reg_rst (
@@ -131,7 +125,6 @@ module imaging_engine #(
     .reg_rdata        (reg_rdata),
     .clk              (clk_core),
     .rst_n            (core_rst_n),
-    .link_rst_n       (core_link_rst_n),
     .busy             (busy),
     .config_hold      (config_hold),
     .take_config      (take_config),

@@ -14,7 +14,6 @@ module reg_if (
   // CORE SIDE
   input  logic         clk,
   input  logic         rst_n,            // core reset
-  input  logic         link_rst_n,       // core or register-port reset, in clk
 
   // SEQUENCER
   input  logic         busy,
@@ -72,6 +71,7 @@ module reg_if (
   logic        core_up;              // core out of reset, seen in clk_reg
   logic        req_level;            // held request towards the core
   logic        ack_shown;            // reg_ack was high at a clock edge
+  logic        hold_open;            // idle, and the held request follows the port
   logic        hold_write;
   logic [7:0]  hold_addr;
   logic [31:0] hold_wdata;
@@ -94,16 +94,22 @@ module reg_if (
   end
 
   // handshake state
+  // hold_open resets low and is low while a request is out, so that a port
+  // reset meeting a clock edge cannot reload the held request while the core
+  // may still take it. The request is accepted only once hold_open is high.
   always_ff @(posedge clk_reg or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       port_state <= PORT_IDLE;
       req_level  <= 1'b0;
       ack_shown  <= 1'b0;
+      hold_open  <= 1'b0;
     end else begin
       case (port_state)
         PORT_IDLE: begin
-          if (reg_req && core_up && !ack_sync) begin
+          hold_open <= 1'b1;
+          if (reg_req && core_up && hold_open && !ack_sync) begin
             req_level  <= 1'b1;
+            hold_open  <= 1'b0;
             port_state <= PORT_BUSY;
           end
         end
@@ -113,6 +119,7 @@ module reg_if (
         PORT_BUSY: begin
           if (!core_up) begin
             req_level  <= 1'b0;
+            hold_open  <= 1'b1;
             port_state <= PORT_IDLE;
           end else if (ack_sync) begin
             req_level  <= 1'b0;
@@ -127,10 +134,10 @@ module reg_if (
         PORT_ACK: begin
           if (reg_ack)
             ack_shown <= 1'b1;
-          if (!reg_req)
+          if (!reg_req || (!reg_ack && !ack_shown)) begin
+            hold_open  <= 1'b1;
             port_state <= PORT_IDLE;
-          else if (!reg_ack && !ack_shown)
-            port_state <= PORT_IDLE;
+          end
         end
 
         default: port_state <= PORT_IDLE;
@@ -140,7 +147,7 @@ module reg_if (
 
   // held request, read by the core only while req_level is high
   always_ff @(posedge clk_reg) begin
-    if (port_state == PORT_IDLE) begin
+    if (hold_open) begin
       hold_write <= reg_write;
       hold_addr  <= reg_addr;
       hold_wdata <= reg_wdata;
@@ -172,9 +179,12 @@ module reg_if (
   logic [31:0] acc_wdata;
   logic        perform;
 
+  // A register-port reset reaches this end only through req_level and the
+  // synchronizer, so req_sync and core_ack change on clk edges alone and
+  // pending and the acc registers never see half of a reset.
   sync_bit u_req_sync (
     .clk   (clk),
-    .rst_n (link_rst_n),
+    .rst_n (rst_n),
     .d     (req_level),
     .q     (req_sync)
   );
@@ -201,10 +211,10 @@ module reg_if (
       pending <= 1'b1;
   end
 
-  // An access taken before a register-port reset is still carried out,
-  // but not acknowledged.
-  always_ff @(posedge clk or negedge link_rst_n) begin
-    if (!link_rst_n)
+  // An access taken before a register-port reset is carried out once, and
+  // the register side, cleared by that reset, never shows its acknowledge.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
       core_ack <= 1'b0;
     else if (perform)
       core_ack <= req_sync;

@@ -810,7 +810,7 @@ module top_tb;
   int reg_reset_dropped = 0;
   int reg_reset_after_ack = 0;
 
-  task automatic reg_reset_during_access(int offset);
+  task automatic reg_reset_during_access(int offset, bit early);
     logic [31:0] rdata;
     logic [31:0] first;
     logic        acked;
@@ -820,9 +820,16 @@ module top_tb;
     fork
       reg_access(1'b1, TABLE_DATA_HI, 32'h0, rdata, acked);
       begin
-        @(posedge reg_req);
-        repeat (offset) @(posedge clk_core);
-        #(1ns);
+        // early: OFFSET ns into the first clk_core cycle of the request,
+        // mostly before the core's synchronizer has seen it
+        if (early) begin
+          @(posedge dut.u_reg_if.req_level);
+          #(1ns * offset + 500ps);
+        end else begin
+          @(posedge reg_req);
+          repeat (offset) @(posedge clk_core);
+          #(1ns);
+        end
         reset_time = $time;
         rst_reg_n = 1'b0;
         #(160ns + 1ns * $urandom_range(0, 40));
@@ -883,7 +890,9 @@ module top_tb;
 
     // register-port reset in each cycle of a write, alone
     for (int offset = 0; offset < 40; offset++)
-      reg_reset_during_access(offset);
+      reg_reset_during_access(offset, 1'b0);
+    for (int offset = 0; offset < 8; offset++)
+      reg_reset_during_access(offset, 1'b1);
     $display("core reset: %0d of 36 offsets came after the acknowledge", core_reset_after_ack);
     $display("port reset: in flight and carried out %0d, dropped %0d, after the acknowledge %0d",
              reg_reset_done, reg_reset_dropped, reg_reset_after_ack);
