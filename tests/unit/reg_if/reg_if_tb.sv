@@ -257,20 +257,33 @@ module reg_if_tb;
     last_edge = $time;
 
   task automatic port_reset_at(int offset, int lead_ps, int skew_ps);
-    time target;
+    time  target;
+    logic stage1;
+    logic stage2;
     @(posedge dut.req_level);
     target = last_edge + CORE_PS * (offset + 1) - lead_ps;
     if (target <= $time)
       target += CORE_PS;
-    #(target - $time);
-    if (skew_ps > 0)
-      force dut.u_req_sync.rst_n = 1'b1;
+    #(target - 1 - $time);
+
+    // Where the reset reaches the request synchronizer, its two flops keep
+    // their values for SKEW_PS after the rest of the core end has cleared.
+    stage1 = dut.u_req_sync.stage1;
+    stage2 = dut.u_req_sync.stage2;
+    #(1);
     rst_reg_n = 1'b0;
-    if (skew_ps > 0) begin
-      #(skew_ps);
-      release dut.u_req_sync.rst_n;
-    end
-    #(160ns - skew_ps * 1ps);
+    #(1);
+    if (skew_ps > 0 && (dut.u_req_sync.stage1 != stage1 || dut.u_req_sync.stage2 != stage2)) begin
+      force dut.u_req_sync.stage1 = stage1;
+      force dut.u_req_sync.stage2 = stage2;
+      #(skew_ps - 1);
+      release dut.u_req_sync.stage1;
+      release dut.u_req_sync.stage2;
+      dut.u_req_sync.stage1 = 1'b0;
+      dut.u_req_sync.stage2 = 1'b0;
+      #(160ns - skew_ps * 1ps);
+    end else
+      #(160ns - 1ps);
     rst_reg_n = 1'b1;
   endtask
 
