@@ -266,12 +266,14 @@ reset             min. length  effect of this reset alone
                                ends the shot with ``STATUS.sample_fault`` and the frame is
                                abandoned; otherwise nothing else changes.
 ``rst_reg_n``     160 ns       The register port front end is cleared and ``reg_ack`` falls.
-                               An access in flight is carried out if the core had already
-                               taken it, and otherwise dropped; it is never acknowledged and
-                               never carried out again. Core state is unchanged. A request
-                               that the master still holds after the release is taken as a
-                               new access, so the master must drop ``reg_req`` during the
-                               reset.
+                               An access in flight is carried out exactly once if its
+                               request had reached the core's synchronizer before the reset,
+                               and otherwise dropped. It is never acknowledged and never
+                               carried out again, whatever the phase of the reset against
+                               ``clk_core``. The reset clears no core register, so core
+                               state is otherwise unchanged. A request that the master still
+                               holds after the release is taken as a new access, so the
+                               master must drop ``reg_req`` during the reset.
 ================= ============ ==============================================================
 
 The minimum length is four periods of the slowest clock that must see the

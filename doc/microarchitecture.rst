@@ -192,6 +192,47 @@ in that cycle or later sees the new word.
     busy, err_timeout, err_sample_fault, frames_done[15:0],
     turnaround[31:0], angle_cycles[31:0]          out, to reg_if
 
+Register-port crossing
+----------------------
+
+``reg_if`` accepts a request on ``clk_reg`` into the held registers
+(``hold_write``, ``hold_addr``, ``hold_wdata``) and raises ``req_level``. The
+core takes the held request into ``acc_*`` and sets ``pending`` when
+``req_sync`` (``u_req_sync``) is high and ``core_ack`` low, carries it out,
+and raises ``core_ack``, which returns through ``u_ack_sync``.
+
+Where a reset clears a flop asynchronously and another flop of the same clock,
+outside that reset, samples it, a skew of the reset tree against the clock
+edge lets the second flop act on half a reset. The two ends are reset so that
+this cannot reach ``pending`` or ``acc_*``:
+
+============== ============================================ ==========================
+group          flops                                        cleared by
+============== ============================================ ==========================
+core end       ``u_req_sync``, ``core_ack``, ``pending``    core reset
+port state     ``port_state``, ``req_level``,               port reset
+               ``ack_shown``, ``hold_open``
+acknowledge    ``core_up``, ``u_ack_sync``, ``reg_ack``,    port or core reset
+               ``reg_rdata``                                (``u_reg_link_rst``)
+============== ============================================ ==========================
+
+- A port reset reaches the core end only as the fall of ``req_level`` through
+  ``u_req_sync``, so ``pending`` and ``acc_*`` see it on ``clk_core`` edges.
+- The held registers load only while ``hold_open`` is high, in idle cycles out
+  of the port reset. A port reset therefore never reloads them while the core
+  may still take the request, up to three ``clk_core`` cycles after it.
+- A core reset clears the whole core end together, and every core register
+  behind it, so a partly cleared state at one edge is cleared at the next.
+- On the register side a core reset does clear the acknowledge group while
+  the port state, outside it, reads the group. Any mix of cleared and
+  uncleared values there sends the port back to idle, and the access is
+  issued again after the core reset, as the interface states.
+- One case remains. A core reset that clears ``reg_ack`` within the master's
+  sampling window of the first edge that shows it can leave the master and
+  ``ack_shown`` seeing different values. The master then takes an
+  acknowledge that the port counts as not shown, and the access is issued
+  again after the core reset if the master still holds ``reg_req`` then.
+
 Boundary and spine pipeline
 ---------------------------
 

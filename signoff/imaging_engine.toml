@@ -75,7 +75,7 @@ reason = "register acknowledge, core clock to register clock"
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_if.hold_write", "u_reg_if.hold_addr", "u_reg_if.hold_wdata"]
-reason = "held request, taken by the core only after the request has passed the synchronizer"
+reason = "held request, loaded only while hold_open is high (idle and out of the port reset) and taken by the core only after the request has passed the synchronizer, so it holds from acceptance until the core has taken it"
 
 [[crossing]]
 scheme = "qualified"
@@ -93,7 +93,7 @@ reason = "each partition releases the raw resets through its own synchronizers, 
 scheme = "reset"
 from = ["rst_core_n", "rst_reg_n"]
 modes = ["func", "eol"]
-reason = "asynchronous resets, released through a synchronizer in each clock; the sample reset goes only to the partitions"
+reason = "asserted asynchronously and released through a two-stage synchronizer in each clock. rst_reg_n clears only clk_reg flops (u_reg_rst, u_reg_link_rst) and reaches the core only as the fall of req_level through u_req_sync, so pending and the acc registers see it on clk_core edges alone. rst_core_n clears every clk_core flop together (u_core_rst) and, through u_reg_link_rst, the acknowledge path on the clk_reg side, where the port state takes a cleared acknowledge for an access still in flight. The sample reset goes only to the partitions"
 
 [[crossing]]
 scheme = "other"
