@@ -225,8 +225,9 @@ acknowledge    ``core_up``, ``u_ack_sync``, ``reg_ack``,    port or core reset
   behind it, so a partly cleared state at one edge is cleared at the next.
 - On the register side a core reset does clear the acknowledge group while
   the port state, outside it, reads the group. Any mix of cleared and
-  uncleared values there sends the port back to idle, and the access is
-  issued again after the core reset, as the interface states.
+  uncleared values there gives the outcome that the interface states: an
+  access whose acknowledge was not shown is issued again after the core
+  reset.
 - One case remains. A core reset that clears ``reg_ack`` within the master's
   sampling window of the first edge that shows it can leave the master and
   ``ack_shown`` seeing different values. The master then takes an
