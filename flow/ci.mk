@@ -1,9 +1,9 @@
 # CONTINUOUS INTEGRATION
-# The design and its testbench under the sign-off command, the partition's flow
-# through global placement, its netlist proved against the RTL, the early
-# sign-off of both levels and the floorplan check. Each step prints its
-# duration under 'make ci'.
-CI_STEPS := ci-signoff ci-flow ci-equiv ci-early ci-floorplan
+# The top's unit benches, the design and its testbench under the sign-off
+# command, the partition's flow through global placement, its netlist proved
+# against the RTL, the early sign-off of both levels and the floorplan check.
+# Each step prints its duration under 'make ci'.
+CI_STEPS := ci-units ci-signoff ci-flow ci-equiv ci-early ci-floorplan
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 CI_SIGNOFF_JOBS ?= 12
 
@@ -13,6 +13,17 @@ ci:
 	    start=$$(date +%s); \
 	    $(MAKE) --no-print-directory $$step || exit 1; \
 	    echo "$$step: $$(( $$(date +%s) - start )) s"; \
+	done
+
+# UNIT BENCHES
+# The top's units against their golden models, and the register port's
+# crossing under resets at every phase of the core clock.
+CI_UNITS := top reg_if ray tracker compound
+
+ci-units:
+	@for unit in $(CI_UNITS); do \
+	    echo "unit bench $$unit"; \
+	    bash tests/unit/$$unit/run.sh || exit 1; \
 	done
 
 ci-signoff:
