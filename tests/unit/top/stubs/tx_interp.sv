@@ -2,6 +2,7 @@
 module tx_interp (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_en,
   input  logic        start,
   input  logic        metal,
   input  logic [3:0]  angle,
