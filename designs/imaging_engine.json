@@ -87,7 +87,8 @@
       "+test=node_row",
       "+test=long_march",
       "+test=resets +verilator+rand+reset+2",
-      "+test=stuck_valid"
+      "+test=stuck_valid",
+      "+test=late_shot"
     ]
   },
   "spec": "doc/specification.rst",

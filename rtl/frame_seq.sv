@@ -73,9 +73,17 @@ module frame_seq (
   localparam logic [3:0] ANGLE_FIRST_IFACE = 4'd8;
   localparam logic [3:0] ANGLE_LAST_IFACE = 4'd10;
 
-  // Longer than a whole record at the sample rate, so that a capture armed
-  // while a record is still being sent is never cut short.
+  // Waiting longer than this for the captures to be ready is reported in
+  // STATUS.arm_timeout, and the start is given once more in case a capture
+  // dropped it. The wait itself goes on, since a record may be longer than
+  // any fixed time, and armed captures ignore the second start.
   localparam logic [23:0] ARM_TIMEOUT = 24'd4096;
+
+  // An abort or a done leaves the captures disarming for 16 cycles, and a
+  // start that they sample in the last of these is dropped. Start and abort
+  // take the same registers to the captures, so a start raised 17 or more
+  // cycles after the abort is taken as an ordinary start.
+  localparam logic [4:0] DISARM_CYCLES = 5'd16;
 
   // =========================================================================
   // ACQUISITION AND SHOT HANDSHAKE
@@ -94,11 +102,17 @@ module frame_seq (
   logic        shot_ack_q;
   logic        acq_launch;           // from the frame state machine
   logic [3:0]  acq_launch_angle;
+  logic        launch_pending;       // a launch that waits for the guard or the disarm
+  logic [3:0]  pending_angle;
+  logic        launch_now;
+  logic [4:0]  disarm_count;
+  logic        guard_config;         // the next frame has taken its configuration
   logic [3:0]  done_seen;
   logic [23:0] record_count;
   logic        record_complete;
   logic        record_late;
   logic        arm_late;
+  logic        guard_over;
   logic        fault_any;
   logic        acq_error;
   logic        record_ready;         // the shot of the next sweep is in the RF buffers
@@ -108,6 +122,9 @@ module frame_seq (
   assign record_complete = &(done_seen | acq_done);
   assign record_late     = record_count == record_timeout;
   assign arm_late        = record_count == ARM_TIMEOUT;
+  assign guard_over      = guard_config && record_count >= record_timeout;
+  assign launch_now      = (acq_launch || launch_pending) && acq_state == ACQ_IDLE &&
+                           disarm_count == 5'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -121,11 +138,45 @@ module frame_seq (
   always_comb begin
     acq_error = 1'b0;
     case (acq_state)
-      ACQ_ARM:    acq_error = fault_any || arm_late;
+      ACQ_ARM:    acq_error = fault_any;
       ACQ_REQ:    acq_error = fault_any || record_late;
       ACQ_RECORD: acq_error = !record_complete && (fault_any || record_late);
       default:    acq_error = 1'b0;
     endcase
+  end
+
+  // launch held for the guard or the disarm
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      launch_pending <= 1'b0;
+      pending_angle  <= 4'd0;
+    end else if (launch_now) begin
+      launch_pending <= 1'b0;
+    end else if (acq_launch) begin
+      launch_pending <= 1'b1;
+      pending_angle  <= acq_launch_angle;
+    end
+  end
+
+  // captures disarming
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      disarm_count <= 5'd0;
+    else if (acq_error || (acq_state == ACQ_RECORD && record_complete))
+      disarm_count <= DISARM_CYCLES;
+    else if (disarm_count != 5'd0)
+      disarm_count <= disarm_count - 5'd1;
+  end
+
+  // The guard ends on the working RECORD_TIMEOUT of the frame after the
+  // abandoned one, so it waits until that frame has taken its configuration.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      guard_config <= 1'b0;
+    else if (acq_state != ACQ_GUARD)
+      guard_config <= 1'b0;
+    else if (take_config)
+      guard_config <= 1'b1;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -143,16 +194,17 @@ module frame_seq (
     end else begin
       acq_start        <= 1'b0;
       acq_abort        <= acq_error;
-      err_timeout      <= acq_error && !fault_any && acq_state != ACQ_ARM;
-      err_arm_timeout  <= acq_error && !fault_any && acq_state == ACQ_ARM;
+      err_timeout      <= acq_error && !fault_any;
+      err_arm_timeout  <= acq_state == ACQ_ARM && arm_late;
       err_sample_fault <= acq_error && fault_any;
 
-      // one count serves the arming, the record and the guard
-      if (acq_state == ACQ_ARM || acq_state == ACQ_REQ || acq_state == ACQ_RECORD ||
-          acq_state == ACQ_GUARD)
-        record_count <= record_count + 24'd1;
-      else
+      // One count serves the arming, the record and the guard. It stops at
+      // its top, so that a long wait is reported once and the guard of a
+      // frame that starts much later still ends.
+      if (acq_state == ACQ_IDLE)
         record_count <= 24'd0;
+      else if (record_count != 24'hFF_FFFF)
+        record_count <= record_count + 24'd1;
 
       if (acq_state == ACQ_IDLE)
         done_seen <= 4'd0;
@@ -161,9 +213,9 @@ module frame_seq (
 
       case (acq_state)
         ACQ_IDLE: begin
-          if (acq_launch) begin
+          if (launch_now) begin
             acq_start  <= 1'b1;
-            shot_angle <= acq_launch_angle;
+            shot_angle <= launch_pending ? pending_angle : acq_launch_angle;
             acq_state  <= ACQ_ARM;
           end
         end
@@ -175,7 +227,8 @@ module frame_seq (
             shot_req     <= 1'b1;
             acq_state    <= ACQ_REQ;
             record_count <= 24'd0;
-          end
+          end else if (arm_late)
+            acq_start <= 1'b1;
         end
 
         ACQ_REQ: begin
@@ -206,10 +259,11 @@ module frame_seq (
         end
 
         // A shot that fired after its frame was abandoned may still send its
-        // record. No capture is armed until a whole timeout has passed, so
-        // that record can never be taken as the start of the next one.
+        // record. No capture is armed until the next frame's RECORD_TIMEOUT
+        // has passed since the acknowledge, so that record can never be taken
+        // as the start of the next one.
         ACQ_GUARD: begin
-          if (record_late)
+          if (guard_over)
             acq_state <= ACQ_IDLE;
         end
 
@@ -324,8 +378,10 @@ module frame_seq (
       stream_frame_start <= 1'b0;
 
       case (frame_state)
+        // The next frame may start during the guard after an abandoned
+        // shot, whose end depends on this frame's configuration.
         FRAME_IDLE: begin
-          if (run && acq_state == ACQ_IDLE) begin
+          if (run) begin
             busy         <= 1'b1;
             take_config  <= 1'b1;
             config_hold  <= 1'b1;
@@ -419,8 +475,7 @@ module frame_seq (
           end
         end
 
-        // an abandoned frame waits for its shot handshake to finish; the
-        // next frame also waits for the record guard, through ACQ_IDLE
+        // an abandoned frame waits for its shot handshake to finish
         FRAME_END: begin
           if (acq_state == ACQ_IDLE || acq_state == ACQ_GUARD) begin
             busy        <= 1'b0;

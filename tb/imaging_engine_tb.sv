@@ -1132,14 +1132,20 @@ module imaging_engine_tb;
     master.write(STATUS, STATUS_ARM_TIMEOUT);
   endtask
 
-  // The deserializer holds sample_valid high from before the first arming,
-  // and later from the record of angle 8 on, before angle 9 is armed. Each
-  // armed frame is abandoned ARM_TIMEOUT_CYCLES after its arming, and the
-  // next frame arms again. Once sample_valid falls, the frame is fired from
-  // angle 8 and streamed bit for bit. The case has a different weight for
-  // every element and pairs of receive rays that meet a node column at one X.
+  // The deserializer holds sample_valid high from before the first arming.
+  // The frame waits with its captures armed and no request, reports the wait
+  // once in STATUS.arm_timeout, and stays busy. With CTRL.run cleared, a
+  // sample-domain reset ends the wait with STATUS.sample_fault and no frame
+  // follows. Later the record of angle 8 runs on to 4,096 samples, so angle 9
+  // is armed while it is still sent. That wait is reported too, and angle 9
+  // is requested as soon as sample_valid falls. The clocks then stop while
+  // that request waits for its acknowledge, and the frame is fired and
+  // streamed bit for bit. The case has a different weight for every element
+  // and pairs of receive rays that meet a node column at one X.
   task automatic test_stuck_valid();
     realtime seen;
+    realtime low_time;
+    int waited;
 
     load_case("level_pair");
     power_up();
@@ -1151,27 +1157,60 @@ module imaging_engine_tb;
     run_frames();
     // the first frame after reset rebuilds the water-only grids before arming
     expect_arm_timeout(master.last_ack_time, ARM_TIMEOUT_CYCLES, 60000, "held before the first arming", seen);
-    expect_arm_timeout(seen, ARM_TIMEOUT_CYCLES - 60, ARM_TIMEOUT_CYCLES + 80, "next frame", seen);
-    adc.stuck_valid = 0;
 
-    // The sweep of angle 8 takes 4,096 cycles after its record, and angle 9
-    // is armed at its last read.
+    // the wait goes on, and is not reported again
+    repeat (ARM_TIMEOUT_CYCLES + 200)
+      @(posedge clk_core);
+    read_status();
+    if ((status_value & STATUS_ERRORS) != 0)
+      fail($sformatf("sample_valid held high: STATUS error flags 0x%0h %0d cycles after the report, expected none",
+                     status_value & STATUS_ERRORS, cycles($realtime - seen)));
+    if (!status_value[0])
+      fail("sample_valid held high: STATUS.busy is clear while the frame waits");
+    if (pulser.requests != 0)
+      fail("a shot was requested while sample_valid was held high");
+
+    master.write(CTRL, 32'h0);
+    random_phase(sample_period_ns);
+    sample_reset();
+    repeat (100)
+      @(posedge clk_core);
+    read_status();
+    if (status_value[0])
+      fail("STATUS.busy is still set after a sample reset ended the wait");
+    check_status_flags(STATUS_SAMPLE_FAULT, "sample reset while sample_valid is held high");
+    adc.stuck_valid = 0;
+    run_frames();
+
+    // The sweep of angle 8 takes 4,096 cycles after the first 1,024 samples,
+    // and angle 9 is armed at its last read.
     wait_sample(0, 100);
     adc.stuck_valid = 1;
     while (adc.record_active)
       @(posedge clk_sample);
     expect_arm_timeout(adc.end_time[0], 2 * ARM_TIMEOUT_CYCLES - 40, 2 * ARM_TIMEOUT_CYCLES + 200,
-                       "held after the record of angle 8", seen);
-    expect_arm_timeout(seen, ARM_TIMEOUT_CYCLES - 60, ARM_TIMEOUT_CYCLES + 80, "next frame", seen);
-    if (memory.words != 0)
-      fail("a word of an abandoned frame was streamed");
-    pulser.restart(0);
-    adc.stuck_valid = 0;
-
-    // the clocks stop while the first shot of the next frame is requested
-    pulser.slow_record = 0;
+                       "record of angle 8 running on", seen);
+    pulser.slow_record = 1;
     pulser.slow_latency = 3000;
-    wait_request(0, 0);
+    while ($realtime < adc.end_time[0] + 3 * SAMPLES * sample_period_ns * 1ns)
+      @(posedge clk_sample);
+    adc.stuck_valid = 0;
+    low_time = $realtime;
+    waited = 0;
+    while (!pulser.requested[1] && waited < 1000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (!pulser.requested[1] || pulser.requests != 2)
+      fail($sformatf("angle 9 not requested after a record of 4,096 samples (%0d requests in the frame)",
+                     pulser.requests));
+    else
+      note($sformatf("angle 9 requested %0d cycles after sample_valid fell",
+                     cycles(pulser.request_time[1] - low_time)));
+    if (memory.words != 0)
+      fail("a word was streamed before the last metal sweep");
+
+    // the clocks stop while the request of angle 9 waits for its acknowledge
     repeat (random_range(100, 400))
       @(posedge clk_core);
     if (!shot_req)
@@ -1179,6 +1218,114 @@ module imaging_engine_tb;
     stopped_clock_reset(0);
     configure();
     run_frames();
+    play_frames(0, 0);
+    quiet_checks();
+  endtask
+
+  // Waits until the pulser has seen another request, for at most the given
+  // number of core cycles.
+  task automatic wait_next_request(input int seen, input int limit, input string when);
+    int waited;
+
+    waited = 0;
+    while (pulser.requests == seen && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (pulser.requests == seen)
+      fail($sformatf("%s: no request within %0d cycles", when, limit));
+  endtask
+
+  // Shots that end before their acknowledge, so that the next frame arms
+  // while the captures disarm after the abort, or while the late shot's
+  // record may still come. With RECORD_TIMEOUT at 0 each shot ends at its
+  // request and each frame is abandoned. The acknowledge latency grows by a
+  // cycle from frame to frame, so that the next frame's first start meets
+  // each cycle of the disarm that the abort began. Each late record is sent
+  // from the sample after firing, and the next frame must request its shot
+  // as soon as its captures have seen that record end, with no arming
+  // time-out. Then RECORD_TIMEOUT is 2 for one frame and 0x2000 for the next,
+  // written during the first one's water-only rebuild. The shot is
+  // acknowledged 56 cycles after its request and sample 0 comes 11 sample
+  // periods after firing, so the next frame may request nothing for 0x2000
+  // cycles after the acknowledge. It is then fired and streamed bit for bit.
+  localparam int LATE_LATENCIES = 12;
+  localparam int LATE_START_LIMIT = 100;      // cycles from a record's end to the next request
+
+  task automatic test_late_shot();
+    realtime ack_time;
+    logic [31:0] water_row_time;
+    int requests;
+    int gap;
+    int gap_low;
+    int gap_high;
+    int polls;
+
+    load_case("node_row");
+    pulser.restart_allowed = 1;
+    adc.delay_min = 1;
+    adc.delay_max = 1;
+    power_up();
+    configure();
+    master.write(RECORD_TIMEOUT, 32'h0);
+
+    requests = pulser.requests;
+    gap_low = LATE_START_LIMIT;
+    gap_high = 0;
+    for (int step = 0; step <= LATE_LATENCIES; step++) begin
+      pulser.latency_min = step + 1;
+      pulser.latency_max = step + 1;
+      if (step == 0)
+        run_frames();
+      wait_next_request(requests, step == 0 ? 60000 : 5000, $sformatf("frame %0d after a late shot", step));
+      requests = pulser.requests;
+      if (step > 0) begin
+        gap = cycles(pulser.last_request_time - adc.end_time[0]);
+        if (gap < 0 || gap > LATE_START_LIMIT)
+          fail($sformatf("a shot acknowledged %0d cycles after its request: the next frame requested %0d cycles after the late record ended, expected 0 to %0d",
+                         step, gap, LATE_START_LIMIT));
+        gap_low = gap < gap_low ? gap : gap_low;
+        gap_high = gap > gap_high ? gap : gap_high;
+      end
+    end
+    note($sformatf("late shots: each next frame requested %0d to %0d cycles after the late record ended",
+                   gap_low, gap_high));
+    master.write(CTRL, 32'h0);
+    polls = 0;
+    do begin
+      read_status();
+      polls++;
+    end while (status_value[0] && polls < 400);
+    if (status_value[0])
+      fail("STATUS.busy still set after CTRL.run was cleared during abandoned frames");
+    check_status_flags(STATUS_TIMEOUT, "late shots with RECORD_TIMEOUT 0");
+
+    // the next frame takes a longer timeout than the abandoned one
+    pulser.restart(0);
+    pulser.latency_min = 1;
+    pulser.latency_max = 60;
+    pulser.slow_record = 0;
+    pulser.slow_latency = 56;
+    adc.delay_min = 11;
+    adc.delay_max = 11;
+    master.write(RECORD_TIMEOUT, 32'd2);
+    master.read(WATER_ROW_TIME, water_row_time);
+    master.write(WATER_ROW_TIME, water_row_time);
+    run_frames();
+    master.write(RECORD_TIMEOUT, 32'h2000);
+    if (pulser.requested[0])
+      fail("the frame requested its shot before its rebuild was under way");
+    wait_fire(0);
+    ack_time = $realtime;
+    requests = pulser.requests;
+    wait_next_request(requests, 12000, "frame after a late shot with a longer timeout");
+    gap = cycles(pulser.last_request_time - ack_time);
+    note($sformatf("the next frame requested %0d cycles after the late acknowledge", gap));
+    if (gap < 32'h2000 - 2)
+      fail($sformatf("the next frame requested %0d cycles after a late acknowledge, within its RECORD_TIMEOUT of %0d",
+                     gap, 32'h2000));
+    check_status_flags(STATUS_TIMEOUT, "late acknowledge with a longer timeout next");
+    pulser.restart_allowed = 0;
     play_frames(0, 0);
     quiet_checks();
   endtask
@@ -1204,6 +1351,7 @@ module imaging_engine_tb;
       "long_march": test_long_march();
       "resets": test_resets();
       "stuck_valid": test_stuck_valid();
+      "late_shot": test_late_shot();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
