@@ -218,9 +218,17 @@ Rules for the surroundings
 - The ADC deserializer must raise ``sample_valid`` with the first sample after
   firing, hold it for at least 1,024 samples, and drop it for at least one
   sample period before the next firing. The engine requests a shot only once
-  every capture has seen ``sample_valid`` low. A deserializer that never
-  drops it makes each frame end after 4,096 core cycles with
-  ``STATUS.arm_timeout``.
+  every capture has seen ``sample_valid`` low, so a record may be of any
+  length. If ``sample_valid`` does not fall, the frame waits with its captures
+  armed and no shot requested, and ``STATUS.busy`` stays set. When no shot has
+  been requested 4,096 core cycles (34.1 us) after an arming, because the
+  captures are not all ready or ``shot_ack`` has not fallen since the last
+  shot, the sequencer sets ``STATUS.arm_timeout`` once and gives the start
+  again, but the frame is not abandoned. It goes on as soon as the captures
+  see ``sample_valid`` low. A sample-domain reset ends the wait with
+  ``STATUS.sample_fault`` and an abandoned frame, and a core reset ends it as
+  it ends any frame. To end the wait with no frame after it, the surroundings
+  clear ``CTRL.run`` before the sample-domain reset.
 - The frame memory may hold ``line_ready`` low for any time. A frame's lines are
   sent in order, and the next frame's image is not started until the last word
   has left.

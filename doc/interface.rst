@@ -170,6 +170,19 @@ dropped                           16             14
 taken as an ordinary start        17 and later   15 and later
 ================================= ============== ==============
 
+The disarm keeps its 16 cycles while the sample end goes idle within 15 of
+them. The fall of the arming idles the sample end within three sample periods,
+and the idle flag takes two core cycles back, so the length is fixed for
+sample periods of up to 4.33 core periods (3 at the specified clocks).
+
+The engine's sequencer raises no start within 16 cycles after it has raised
+``acq_abort`` or seen ``acq_done``. Start and abort pass the same registers on
+their way to the partitions, so its starts reach a capture on edge 17 or later
+after an abort, and later still after a done, whose report comes back through
+the boundary registers. If no shot has been requested 4,096 cycles after a
+start, the sequencer gives the start once more, which an armed capture
+ignores.
+
 With ``test_mode`` high the partition's reset synchronizers are bypassed. Each
 reset then acts and releases at the port itself, so the logic behind a port
 leaves reset at the release, and a start given with the release is taken on
@@ -186,12 +199,14 @@ the start of each frame; a read returns the shadow copy.
 address name                access reset     use
 ======= =================== ====== ========= ==================================================
 0x00    ``CTRL``            rw     0         bit 0 ``run``: frames follow one another while set
-0x01    ``STATUS``          r/w1c  0         bit 0 ``busy`` (r; frame start to last write-back
-                                             or abandon, the stream's drain not included),
-                                             bit 1 ``timeout``, bit 2
-                                             ``sample_fault``, bit 3 ``table_reject``,
-                                             bit 4 ``arm_timeout``,
-                                             bits 31:16 completed frames (r)
+0x01    ``STATUS``          r/w1c  0         bit 0 ``busy`` (r; frame start to last write-back,
+                                             or to the end of an abandoned frame; the
+                                             stream's drain not included), bit 1
+                                             ``timeout``, bit 2 ``sample_fault``, bit 3
+                                             ``table_reject``, bit 4 ``arm_timeout`` (no
+                                             request 4,096 cycles after an arming, while
+                                             the frame goes on waiting), bits 31:16
+                                             completed frames (r)
 0x02    ``WATER_ROW_TIME``  rw     0xACF9    one-way time across a row in water, Q8.8 of 1/64 sample
 0x03    ``METAL_ROW_TIME``  rw     0x2B64    the same in metal
 0x04    ``SPEED_RATIO``     rw     0x3FC9    metal speed over water speed, Q4.12
@@ -226,14 +241,33 @@ ray table write during a frame               ignored; ``STATUS.table_reject`` is
 ``STATUS`` bit cleared as the engine sets it the set wins
 shot acknowledge before the capture is armed cannot happen: the request follows the arming
 ``shot_ack`` high with no request            ignored
-record not complete in time                  frame abandoned, ``STATUS.timeout``; the pending
-                                             handshake still completes, and no capture is armed
-                                             until ``RECORD_TIMEOUT`` cycles after its
-                                             acknowledge, so a late shot's record cannot start
-                                             the next frame
-``sample_valid`` not low after an arming     frame abandoned at the arming time-out of the
-                                             specification, ``STATUS.arm_timeout``, with no
-                                             request; the next frame arms again
+record not complete in time                  frame abandoned, ``STATUS.timeout``; the pending handshake
+                                             still completes, and no capture is armed until
+                                             ``RECORD_TIMEOUT`` cycles after its acknowledge, so a late
+                                             shot's record cannot start the next frame. The value that
+                                             counts is the ``RECORD_TIMEOUT`` that the next frame takes
+                                             at its start, and that frame may start during the guard.
+sample-domain reset after the request        as a record not complete in time, with
+                                             ``STATUS.sample_fault``
+end of an abandoned frame                    An abandoned frame ends once its shot handshake has
+                                             completed and any sweep, tracker or march that it started
+                                             has finished. The next frame starts when ``CTRL.run`` is
+                                             set after that, and it arms its first capture once the
+                                             guard after a late shot has ended.
+``sample_valid`` not low after an arming     If ``sample_valid`` does not fall, the frame waits with
+                                             its captures armed and no shot requested, and
+                                             ``STATUS.busy`` stays set. When no shot has been requested
+                                             4,096 core cycles (34.1 us) after an arming, because the
+                                             captures are not all ready or ``shot_ack`` has not fallen
+                                             since the last shot, the sequencer sets
+                                             ``STATUS.arm_timeout`` once and gives the start again, but
+                                             the frame is not abandoned. It goes on as soon as the
+                                             captures see ``sample_valid`` low. A sample-domain reset
+                                             ends the wait with ``STATUS.sample_fault`` and an
+                                             abandoned frame, and a core reset ends it as it ends any
+                                             frame. To end the wait with no frame after it, the
+                                             surroundings clear ``CTRL.run`` before the sample-domain
+                                             reset.
 line stream stalled into the next frame      next frame's acquisitions go on; its first sweep waits for
                                              the last word of the previous frame
 grid write meets a grid read in a partition  the write goes first; the read follows, without a stall

@@ -109,22 +109,29 @@ channel ``c`` is at address ``{c[0], m[7:0]}``.
 The sequencer ends the shot with an error when the record is not complete
 within ``RECORD_TIMEOUT`` core cycles after the shot request, or when a
 partition reports a sample-domain reset during the capture. The frame is then
-abandoned and nothing of it is streamed.
+abandoned and nothing of it is streamed. A shot that was requested still
+completes its handshake and may fire late, so no capture is armed until
+``RECORD_TIMEOUT`` cycles after its acknowledge, counted with the value that
+the next frame takes.
 
-A deserializer that never drops ``sample_valid`` would leave every capture
-waiting for a low sample, so no shot would be requested and the record timeout
-would never start. The sequencer therefore also ends the shot when it has not
-requested it 4,096 core cycles (34.1 us) after the arming, because the four
-captures are not all ready or ``shot_ack`` has not fallen since the last
-shot. That is 1,365 sample periods, longer than a whole record of 1,024
-samples, so a capture armed while the deserializer still sends a record is
-never cut short.
-The captures are cancelled, the frame is abandoned and ``STATUS.arm_timeout``
-is set. No shot was requested, so no record can follow, and the next frame
-starts at once when ``CTRL.run`` is set. It rebuilds the water-only grids if
-they are due and arms again, and it runs normally once its captures see
-``sample_valid`` low. While ``sample_valid`` stays high, every frame ends in
-the same way.
+An abandoned frame ends once its shot handshake has completed and any sweep,
+tracker or march that it started has finished. The next frame starts when
+``CTRL.run`` is set after that. It may take its configuration and rebuild the
+water-only grids while the guard after a late shot still runs, and it arms its
+first capture once the guard has ended.
+
+A capture that is armed while the deserializer still sends a record waits for
+the end of that record, however long it is. If ``sample_valid`` does not fall,
+the frame waits with its captures armed and no shot requested, and
+``STATUS.busy`` stays set. When no shot has been requested 4,096 core cycles
+(34.1 us) after an arming, because the captures are not all ready or
+``shot_ack`` has not fallen since the last shot, the sequencer sets
+``STATUS.arm_timeout`` once and gives the start again, but the frame is not
+abandoned. It goes on as soon as the captures see ``sample_valid`` low. A
+sample-domain reset ends the wait with ``STATUS.sample_fault`` and an
+abandoned frame, and a core reset ends it as it ends any frame. To end the
+wait with no frame after it, the surroundings clear ``CTRL.run`` before the
+sample-domain reset.
 
 Sweep order and the pixel broadcast
 -----------------------------------
