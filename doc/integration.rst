@@ -233,7 +233,8 @@ Rules for the surroundings
   sent in order, and the next frame's image is not started until the last word
   has left.
 - The register master keeps to the four-phase handshake of the interface
-  document and drops ``reg_req`` while ``rst_reg_n`` is low.
+  document and drops ``reg_req`` while ``rst_reg_n`` is low. ``clk_reg`` may
+  stop while ``reg_req`` and ``reg_ack`` are low.
 - ``scan_en`` and ``test_mode`` must be held low outside test. The
   functional constraints take both as constant 0.
 

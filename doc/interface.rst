@@ -48,7 +48,8 @@ Shot handshake
 
 ``shot_req`` rises with ``shot_angle`` and both hold until ``shot_ack`` is high.
 ``shot_req`` then falls, and the next request waits until ``shot_ack`` is low
-again. The pulser raises ``shot_ack`` when it fires. The request is never
+again. ``shot_ack`` may be high for a single ``clk_core`` cycle. The pulser
+raises ``shot_ack`` when it fires. The request is never
 withdrawn before its acknowledge, even when the record has timed out. The
 engine raises a request only when all four captures are armed and have seen
 ``sample_valid`` low, so the acknowledge may come in any cycle after the
@@ -117,7 +118,7 @@ Partition registers, written over the configuration bus with ``cfg_reg`` set:
 ======= ============ ===============================================
 address name         use
 ======= ============ ===============================================
-0 to 3  ``WEIGHT``   apodization weight of channel 0 to 3, 8 bits, reset 0x80
+0 to 3  ``WEIGHT``   apodization weight of channel 0 to 3, 8 bits, unsigned, reset 0x80
 4       ``APERTURE`` aperture slope, 10 bits, reset 0
 ======= ============ ===============================================
 
@@ -206,7 +207,10 @@ address name                access reset     use
                                              ``table_reject``, bit 4 ``arm_timeout`` (no
                                              request 4,096 cycles after an arming, while
                                              the frame goes on waiting), bits 31:16
-                                             completed frames (r)
+                                             completed frames (r), counted at the last
+                                             compound write-back of angle 7, before the
+                                             stream has drained, modulo 65,536; an
+                                             abandoned frame is not counted
 0x02    ``WATER_ROW_TIME``  rw     0xACF9    one-way time across a row in water, Q8.8 of 1/64 sample
 0x03    ``METAL_ROW_TIME``  rw     0x2B64    the same in metal
 0x04    ``SPEED_RATIO``     rw     0x3FC9    metal speed over water speed, Q4.12
@@ -215,11 +219,13 @@ address name                access reset     use
 0x07    ``APERTURE``        rw     0         aperture slope, 10 bits (0: every element in aperture)
 0x08    ``TABLE_ADDR``      rw     0         ray table word address, 9 bits
 0x09    ``TABLE_DATA_LO``   rw     0         bits 31:0 of the next table word
-0x0A    ``TABLE_DATA_HI``   w      0         bits 63:32; the write stores the word and increments
-                                             ``TABLE_ADDR``
+0x0A    ``TABLE_DATA_HI``   w      0         bits 63:32; an accepted write stores the word and
+                                             increments ``TABLE_ADDR``, wrapping from 511 to 0;
+                                             reads as zero
 0x0C    ``TURNAROUND``      r      0         turnaround cycles of the last complete frame
 0x0D    ``ANGLE_CYCLES``    r      0         longest metal sweep of the last complete frame
-0x10    ``WEIGHT[0..15]``   rw     0x80      apodization weight of element 0 to 15, 8 bits
+0x10    ``WEIGHT[0..15]``   rw     0x80      apodization weight of element 0 to 15, 8 bits,
+                                             unsigned
 to 0x1F
 ======= =================== ====== ========= ==================================================
 
@@ -236,7 +242,8 @@ case                                         outcome
 register write during a frame                goes to the shadow copy; takes effect at the next frame
                                              start, with a water-only rebuild first when a row time, the
                                              speed ratio, the offset or the table changed
-ray table write during a frame               ignored; ``STATUS.table_reject`` is set
+``TABLE_DATA_HI`` write during a frame       ignored; ``STATUS.table_reject`` is set. ``TABLE_ADDR`` and
+                                             ``TABLE_DATA_LO`` are written at any time
 ``CTRL.run`` cleared during a frame          the frame runs to its end, streaming included
 ``STATUS`` bit cleared as the engine sets it the set wins
 shot acknowledge before the capture is armed cannot happen: the request follows the arming
@@ -298,7 +305,12 @@ reset             min. length  effect of this reset alone
                                firmware must reload the table after a core reset.
 ``rst_sample_n``  100 ns       The captures are cleared. A capture that was armed or running
                                ends the shot with ``STATUS.sample_fault`` and the frame is
-                               abandoned; otherwise nothing else changes.
+                               abandoned; otherwise nothing else changes. A fault during the
+                               record holds off the next arming for ``RECORD_TIMEOUT`` cycles
+                               after the fault, a fault with a request pending for
+                               ``RECORD_TIMEOUT`` cycles after its acknowledge, and a fault
+                               before the request not at all, with the ``RECORD_TIMEOUT`` that
+                               the next frame takes.
 ``rst_reg_n``     160 ns       The register port front end is cleared and ``reg_ack`` falls.
                                An access in flight is carried out exactly once if its
                                request had reached the core's synchronizer before the reset,

@@ -196,7 +196,8 @@ and receive time ``rx``:
     w       = WEIGHT[e] if inrange and inap else 0
     v       = (s * w) >>> 7                               (13 bits signed)
 
-The lane adds ``v`` of its two channels, and the partition adds the two lanes.
+``WEIGHT`` is 8 bits, unsigned. The lane adds ``v`` of its two channels, and
+the partition adds the two lanes.
 The partial sum ``psum_data`` is the 15-bit result, sign-extended to 16 bits.
 When ``inrange`` is false the RF read may be skipped or made at any address,
 since its word is not used.
@@ -476,9 +477,10 @@ Configuration
 The register port writes shadow registers in the core domain. At the start of
 each frame the sequencer copies them into the working registers and sends the
 element weights and the aperture to the partitions over their configuration
-buses. Writes to the ray table are accepted only while no frame runs
-(``STATUS.busy`` clear); at other times they are ignored and set
-``STATUS.table_reject``. The table is copied into the memory word by word at
+buses. A ``TABLE_DATA_HI`` write, which stores a ray table word, is accepted
+only while no frame runs (``STATUS.busy`` clear); at other times it is ignored
+and sets ``STATUS.table_reject``. ``TABLE_ADDR`` and ``TABLE_DATA_LO`` are
+written at any time. The table is copied into the memory word by word at
 once. So a frame always works on one consistent configuration, and a rebuild of
 the water-only grids never falls inside a frame.
 
