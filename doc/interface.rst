@@ -72,8 +72,12 @@ A four-phase handshake on ``clk_reg``. The master raises ``reg_req`` with
 ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds them until ``reg_ack``
 is high. The engine carries out the access in the core domain and then raises
 ``reg_ack``, with ``reg_rdata`` valid for a read. The master lowers ``reg_req``,
-and the engine lowers ``reg_ack``. An access takes about six ``clk_reg``
-cycles. ``reg_rdata`` is zero for a write and between accesses.
+and the engine lowers ``reg_ack`` on the first ``clk_reg`` edge that samples
+``reg_req`` low. At the specified clocks, counted from the first ``clk_reg``
+edge that samples ``reg_req`` high to the first that samples ``reg_ack`` high,
+an access takes at most 5 edges, and the first access after the release of
+``rst_reg_n``, ``rst_core_n`` or both at most 7. ``reg_rdata`` is zero for a
+write and between accesses.
 
 Partition ports
 ---------------

@@ -55,7 +55,9 @@ the interface angles. The frame runs these phases:
    rows 0 to 255 on the refracted grids. Angle 0 writes the compound image and
    angles 1 to 7 add to it. The acquisition of angle ``a+1`` starts when the
    last pixel of angle ``a`` has been read. Line ``L`` is streamed out as soon
-   as angle 7 has written its last word.
+   as angle 7 has written its last word. While ``line_ready`` is high and the
+   lines before it have left, its first word is on ``line_data`` 18 core
+   cycles after the RF read of the line's last pixel in angle 7.
 
 The next frame starts when ``CTRL.run`` is set and the previous frame is done.
 Its interface sweep of angle 8 waits until the line stream of the previous
