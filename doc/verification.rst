@@ -180,20 +180,34 @@ plusargs                                    case             what it checks beyo
                                                              a request waits for its acknowledge; a core reset at
                                                              sample 60 to 200 of the record of angle 8, whose rest is
                                                              still sent; the frame in full.
-``+test=stuck_valid``                       level_pair, 1    ``sample_valid`` held high from before the first arming,
-                                                             then from the record of angle 8 on. Each time two frames
-                                                             in turn must set ``STATUS.arm_timeout`` with no request
-                                                             and nothing counted or streamed, the second 4,036 to
-                                                             4,176 cycles after the first is read, and the one
-                                                             abandoned after the sweep of angle 8 within 8,152 to
-                                                             8,392 cycles of the end of its record. Once
-                                                             ``sample_valid`` falls, the clocks stop while the first
-                                                             shot waits for its acknowledge and all three resets fall
-                                                             together: ``shot_req``, ``line_valid``, ``reg_ack`` and
+``+test=stuck_valid``                       level_pair, 1    ``sample_valid`` held high from before the first arming:
+                                                             the frame stays busy with no request, and
+                                                             ``STATUS.arm_timeout`` is set once. With ``CTRL.run``
+                                                             clear, a sample-domain reset ends the wait with
+                                                             ``STATUS.sample_fault`` and no frame follows. Then the
+                                                             record of angle 8 runs on to 4,096 samples; the wait
+                                                             of angle 9 is reported once and angle 9 is requested
+                                                             within 100 cycles of the fall of ``sample_valid``.
+                                                             The clocks stop while that shot waits for its
+                                                             acknowledge and all three resets fall together:
+                                                             ``shot_req``, ``line_valid``, ``reg_ack`` and
                                                              ``reg_rdata`` must be clear before any clock edge. The
                                                              clocks run again for the resets' minimum lengths,
                                                              ``STATUS`` reads zero, and the frame is configured,
                                                              fired and streamed bit for bit.
+``+test=late_shot``                         node_row, 1      Shots that end before their acknowledge. With
+                                                             ``RECORD_TIMEOUT`` at 0 every frame is abandoned at its
+                                                             request, and the acknowledge latency grows from 1 to 12
+                                                             cycles, so that the next frame's first start meets each
+                                                             cycle of the captures' disarm; each next frame must
+                                                             request its shot within 100 cycles of the late record's
+                                                             end, with no ``STATUS.arm_timeout``. Then
+                                                             ``RECORD_TIMEOUT`` is 2 for one frame and 0x2000 for the
+                                                             next, written during the first one's rebuild, with a
+                                                             56-cycle acknowledge and sample 0 eleven sample periods
+                                                             after firing: the next frame may request nothing for
+                                                             0x2000 cycles after the acknowledge, and is streamed
+                                                             bit for bit.
 ``+test=node_row``                          node_row, 1      A level surface exactly on node row 2, bit for bit.
 ``+test=long_march``                        long_march, 1    The slowest ray march that a search over scenes
                                                              found (most receive rays beyond the critical
@@ -262,7 +276,9 @@ metal pixels just below the surface                    ``workload``, ``steep``, 
 an aborted shot's leftover samples                     ``late_delays``, ``resets`` (eight sample
                                                        resets in mid-record)
 a configuration write during a frame                   ``config_change``; ``workload`` (weight)
-20, ``sample_valid`` never low after an arming         ``stuck_valid``
+20 and 21, ``sample_valid`` high after an arming       ``stuck_valid``
+22, the guard after a late shot                        ``late_shot``
+23, a start on the captures' dropped disarm edge       ``late_shot``
 17 and 22, the ray march longer than its budget        ``long_march``, held to 37,263 cycles of
                                                        turnaround (every run is)
 ====================================================== ===========================================
