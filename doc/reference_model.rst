@@ -62,7 +62,7 @@ no-path nodes of each grid group, the delays with integer part 1,022, 1,023 and
 beyond, and the saturating adds. It then checks that each case exercises what
 it is meant to, and exits with an error if one does not. It is deterministic:
 two runs give identical files. The model takes 1.2 to 1.9 s a frame on one
-thread of the development machine, and the whole generation about 21 s.
+thread of the development machine, and the whole generation about 25 s.
 
 Figures of the scene
 --------------------
@@ -102,10 +102,10 @@ Rules the model fixes
 Where the specification leaves a choice open, the model takes the rule below.
 The RTL must follow the same rule to match.
 
-- A ray whose previous ray in the fan was dropped forms a pair that is not
-  live, and its own point is taken as both ends of the pair. Every node column
-  from the pointer up to its X is then written as no path. The first ray of a
-  fan writes nothing.
+- The deposition's set of written columns and its order test are kept per
+  node row, and a taken pair writes its columns lowest first. Which pair or
+  the final fill writes a node above the surface node does not change its
+  value, so the model leaves those to whichever comes first.
 - In the water march, ``dzf`` can be negative. The crossing test uses the
   nearest line of the step, so when that line changes between steps the new
   line's profile can lie above the previous step (``n = 36``, ``p = 2220``,
@@ -146,9 +146,9 @@ the list.
 Cases
 -----
 
-All cases but ``level_pair`` and ``long_march`` use the same ray table, and
-all but the saturation and ``long_march`` cases share the workload's
-registers: ``T0_OFFSET`` 320 (5 samples), ``APERTURE`` 64 and a
+All cases but ``level_pair``, ``long_march`` and ``crossing`` use the same
+ray table, and all but the saturation, ``long_march`` and ``crossing`` cases
+share the workload's registers: ``T0_OFFSET`` 320 (5 samples), ``APERTURE`` 64 and a
 taper of weights from 64 at the array's ends to 128 in the middle. Figures are
 those printed by the generator.
 
@@ -198,6 +198,14 @@ case                frames what it exercises
                            receive rays lie beyond the critical angle and that the surface lies
                            at least 16 rows deep on every line. The testbench holds its
                            turnaround to 40,000 cycles (35,672 on commit 046d7f5).
+``crossing``        1      Its own ray table and the reset registers: steel 3.978 mm deep at line
+                           0 and 3.594 mm at line 31, a receive fan even in angle over plus and
+                           minus 30 degrees, every metal-path angle at 1.1 degrees in water,
+                           interface angles -10, 0 and 10 degrees, and one flaw at line 26, row
+                           170. The tracked profile ripples by up to a row, which turned the
+                           normals by up to 10 degrees when the slope was taken across two lines.
+                           The generator checks that the profile spans at most 5 rows and that
+                           node rows 7 to 12, columns 3 to 12 of every transmit grid hold a time.
 =================== ====== ========================================================================
 
 Model tests
@@ -230,6 +238,18 @@ test                         checks                                        delib
                              17 and 24 rows at most 10% of the receive     with no receive time; a margin
                              times inside the aperture lie over 2 samples  of 16 rows, which puts 24% and
                              from Fermat's                                 19% over 2 samples
+``CrossingRayTest``          a fan whose first three rays cross it takes   the deposition with one advancing
+                             no column of the straight rays, a crossing    pointer a node row and the slope
+                             of half a line still carries its column,      across two lines with a doubled
+                             and on the crossing case's surface and on     edge difference (over 8,000 of
+                             nine plain surfaces (3.0, 3.78 and 4.3 mm,    16,160 times wrong, flaw at row
+                             slopes 0, -0.031 and 0.05, metal-path         166); the order test without its
+                             angles -8 to 8 degrees in water) the          margin, which leaves the crossing
+                             transmit times in lines 6 to 25, rows 100     of half a line with no path
+                             to 200 lie within 3 samples of Fermat's
+                             (all on the first, 99% on the others) and
+                             the flaw is imaged within a pixel of line
+                             26 (rows within 1 and 3)
 ``FlatEnvelopeTest``         flat and symmetric envelopes give the peak    a fit that takes the last of equal
                              row, a two-row plateau its middle, and an     maxima
                              empty image a zero profile and level normals

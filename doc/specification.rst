@@ -245,18 +245,27 @@ the magnitude. The offset is the vertex of the parabola through the three
 envelope values. Since ``p`` is the first row of the largest envelope,
 ``e[p-1] < e[p]``, so ``D >= 1``, ``|off| <= 32`` and ``z <= 4032``; the clamps
 are stated for completeness and never act. Two equal maxima give ``off = 32``,
-half a row below the first. Across lines the profile is then smoothed and differentiated, with the
-first and last line repeated beyond the edges:
+half a row below the first. Across lines the profile is then smoothed, with
+the first and last line repeated beyond the edges, and differentiated across
+eight lines:
 
 ::
 
     zs[l] = (z[l-1] + 2*z[l] + z[l+1] + 2) >> 2            (Q.6 rows)
-    s[l]  = zs[l+1] - zs[l-1]          for 0 < l < 31
-    s[0]  = 2*(zs[1] - zs[0])          s[31] = 2*(zs[31] - zs[30])
+    s[l]  = (zs[l+4] - zs[l-4]) >>> 2      for 4 <= l <= 27
+    s[l]  = s[4]   for l < 4               s[l] = s[27]   for l > 27
 
-``s`` is in rows per two lines (Q.6). The surface normal, pointing into the
-metal, is ``(-f', 1)`` normalized, with ``f' = s / 512`` the physical slope
-dz/dx:
+``s`` is in rows per two lines (Q.6). The fit's error repeats with the
+surface's position within a row, so on a surface that crosses one row every
+few lines ``zs`` ripples by up to half a row. On the nearly flat surface of the
+model's tests (a slope of -0.031, or ``s`` = -15.9) a difference across two
+lines is up to 94 off (10 degrees of normal), and refraction into steel
+multiplies an error of the normal about fourfold. Across eight lines the
+largest error there is 20, and a plane or circular surface still gives its
+true slope. The four lines at each edge take the slope of the last line whose
+span fits, which is the one-sided difference across the eight lines nearest
+the edge. The surface normal, pointing into the metal, is ``(-f', 1)``
+normalized, with ``f' = s / 512`` the physical slope dz/dx:
 
 ::
 
@@ -368,30 +377,43 @@ Positions need 26 bits and times 30 bits to hold every intermediate value
 without overflow; the model computes with unbounded integers and the RTL keeps
 at least these widths.
 
-Deposition. Rays are handled in fan order. For each node row ``k`` the marcher
-keeps the previous ray's ``X_k`` and ``T_k``, whether it was live, and a
-pointer ``ptr[k]`` (0 to 16) to the next node column not yet written; pointers
-start at 0 for every source. For each ray after the first, and each k, let
-(``xl``, ``tl``) and (``xh``, ``th``) be the previous and the current ray's point
-ordered by X (the previous first when equal). Then, while ``ptr[k] < 16`` and
-``2^15 * ptr[k] <= xh``, node column ``j = ptr[k]`` is written and
-``ptr[k]`` advances:
+Deposition. Each node row ``k`` is deposited on its own. Ray ``i`` has a
+point there when it is live and ``k`` lies at or below its crossing. Rays
+``i-1`` and ``i`` are in order at row ``k`` unless both have a point there and
+``X_k`` of ray ``i-1`` exceeds that of ray ``i`` by more than ``2^14`` (one
+line). Pair (``i-1``, ``i``), for ``i`` = 1 to 63, is taken at row ``k`` when
+both rays have a point there and rays ``i-2`` and ``i-1``, ``i-1`` and ``i``,
+and ``i`` and ``i+1`` are each in order (a ray beyond the fan counts as in
+order). Pairs are handled in fan order, and each row keeps a set of the node
+columns written so far, empty at the start of a source. Let (``xl``, ``tl``,
+``dtv_l``) and (``xh``, ``th``, ``dtv_h``) be the pair's two points ordered by
+X, the previous ray first when equal. A taken pair writes every node column
+``j`` with ``xl <= 2^15 * j <= xh`` that is not yet in the set, lowest first,
+and adds it to the set:
 
 ::
 
-    if both rays are live and 2^15 * j >= xl:
-        f    = ((2^15 * j - xl) << 8) // (xh - xl)     (f = 0 when xh = xl)
-        T    = tl + (((th - tl) * f) >>> 8)
-        node = min(T >> 8, 0xFFFE)
-    else:
-        node = 0xFFFF
+    f    = ((2^15 * j - xl) << 8) // (xh - xl)     (f = 0 when xh = xl)
+    T    = tl + (((th - tl) * f) >>> 8)
+    node = min(T >> 8, 0xFFFE)
 
-A dropped ray has no points. It writes nothing, and it makes the pairs on both
-of its sides not live. For the first live ray after a dropped one, ``xh`` is
-its own X_k and every column written is 0xFFFF; the first ray of a fan writes
-nothing. After the last ray, the columns from ``ptr[k]`` to 15 of
-every row are written as 0xFFFF (under the surface rule below). A node that no
-pair of adjacent live rays brackets reads as no path.
+After the last ray, every column of every row that is not in the set is
+written as 0xFFFF, under the surface rule below. A node that no taken pair
+brackets so reads as no path, and a dropped ray takes the pairs on both of
+its sides with it. The lane deposits pair (``i-1``, ``i``) once the record of
+ray ``i+1`` is in hand, and pair (62, 63) after the last ray.
+
+The order test keeps a pair out of the columns of other rays when rays cross.
+A pair whose rays cross by more than a line, or whose outer neighbours do, has
+been refracted out of its place in the fan (at a steep slope change, say),
+and its times belong to a later arrival than the rays that pass the same
+nodes in order. The margin of one line lets through the small crossings
+where neighbouring lines of the profile differ a little in slope, because the
+normal changes from line to line. Without it the march of the nearly flat
+surface in the model's tests leaves 1,792 of the 16,160 transmit times that it
+checks with no path, against none with it. The rule has a limit: where two branches of a fold
+keep their own order and both bracket a node, the earlier branch in fan order
+writes it, whether or not it arrives first.
 
 Surface node. Pixels just below the surface lie in cells whose upper node row
 is above it, where no ray of the metal march passes. So that they interpolate
@@ -424,7 +446,7 @@ error of a straight vertical step grows with that distance, so many more of
 those pixels would get a receive time more than two samples wrong. Extending
 each ray backwards along its metal direction was rejected, because rays near
 the critical angle run almost level in the metal and, traced back, land many
-lines to the side, out of the fan order that the deposition relies on.
+lines to the side, out of the order that the deposition relies on.
 
 Grids. Angle sources write the transmit grids (metal-path grid for angles 0 to
 7 with refraction, interface grid for 8 to 10 in water only). Element sources

@@ -4,6 +4,7 @@ import math
 LINES = 32
 ROWS = 256
 INTERFACE_ROWS = 64
+SLOPE_SPAN = 4
 NODE_COLUMNS = 16
 NODE_ROWS = 16
 NODES = NODE_COLUMNS * NODE_ROWS
@@ -16,6 +17,9 @@ LAST_SAMPLE_PAIR = 1022
 
 NO_PATH = 0xFFFF
 TIME_MAX = 0xFFFE
+
+# a pair counts as ordered unless its rays cross by more than one line (Q.14)
+ORDER_MARGIN = 1 << 14
 
 METAL_ANGLES = tuple(range(8))
 INTERFACE_ANGLES = (8, 9, 10)
@@ -212,8 +216,10 @@ def smooth_profile(z):
     """Smoothed profile zs and its slope s, both Q.6."""
     padded = [z[0]] + list(z) + [z[-1]]
     zs = [(padded[l] + 2 * padded[l + 1] + padded[l + 2] + 2) >> 2 for l in range(LINES)]
-    slope = [zs[l + 1] - zs[l - 1] for l in range(1, LINES - 1)]
-    slope = [2 * (zs[1] - zs[0])] + slope + [2 * (zs[LINES - 1] - zs[LINES - 2])]
+
+    # difference across 8 lines, held at the edges
+    inner = [(zs[l + SLOPE_SPAN] - zs[l - SLOPE_SPAN]) >> 2 for l in range(SLOPE_SPAN, LINES - SLOPE_SPAN)]
+    slope = [inner[clamp(l, SLOPE_SPAN, LINES - 1 - SLOPE_SPAN) - SLOPE_SPAN] for l in range(LINES)]
     return zs, slope
 
 
@@ -338,36 +344,33 @@ def deposit(rays, first_rows=None):
                         else:
                             nodes[16 * (k - up) + j] = clamp((time - 16 * up * dtv) >> 8, 0, TIME_MAX)
 
-        ptr = 0
-        previous = None
-        for i, ray in enumerate(rays):
-            current = ray[k] if ray is not None else None
-            if i > 0 and current is not None:
-                # A pair whose previous ray was dropped is not live and
-                # writes no path up to the current ray's X.
-                if previous is None:
-                    live = False
-                    low = high = current
-                else:
-                    live = True
-                    if current[0] < previous[0]:
-                        low, high = current, previous
-                    else:
-                        low, high = previous, current
-                xl, tl, vl = low
-                xh, th, vh = high
-                while ptr < NODE_COLUMNS and (ptr << 15) <= xh:
-                    column_x = ptr << 15
-                    if live and column_x >= xl:
-                        f = ((column_x - xl) << 8) // (xh - xl) if xh != xl else 0
-                        write(ptr, tl + (((th - tl) * f) >> 8), vl + (((vh - vl) * f) >> 8))
-                    else:
-                        write(ptr, None, 0)
-                    ptr += 1
-            previous = current
-        while ptr < NODE_COLUMNS:
-            write(ptr, None, 0)
-            ptr += 1
+        points = [ray[k] if ray is not None else None for ray in rays]
+
+        # ordered[i]: ray i - 1 lies no more than the order margin right of ray i
+        ordered = [True] * (len(rays) + 1)
+        for i in range(1, len(rays)):
+            if points[i - 1] is not None and points[i] is not None:
+                ordered[i] = points[i - 1][0] <= points[i][0] + ORDER_MARGIN
+
+        written = [False] * NODE_COLUMNS
+        for i in range(1, len(rays)):
+            previous, current = points[i - 1], points[i]
+            if previous is None or current is None or not (ordered[i - 1] and ordered[i] and ordered[i + 1]):
+                continue
+            low, high = (current, previous) if current[0] < previous[0] else (previous, current)
+            xl, tl, vl = low
+            xh, th, vh = high
+            for j in range(NODE_COLUMNS):
+                column_x = j << 15
+                if written[j] or not xl <= column_x <= xh:
+                    continue
+                f = ((column_x - xl) << 8) // (xh - xl) if xh != xl else 0
+                write(j, tl + (((th - tl) * f) >> 8), vl + (((vh - vl) * f) >> 8))
+                written[j] = True
+
+        for j in range(NODE_COLUMNS):
+            if not written[j]:
+                write(j, None, 0)
     return nodes
 
 

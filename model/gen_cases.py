@@ -142,6 +142,31 @@ def case_long_march():
             'table': scene.ray_table(fan_span=55.78195667, angles=angles)}
 
 
+def crossing_table():
+    """Receive fan even in angle over plus and minus 30 degrees, every metal-path angle at 1.1 degrees in water."""
+    table = {}
+    for i in range(engine.FAN_RAYS):
+        table[engine.FAN_BASE + i] = scene.direction_word(math.radians(-30.0 + 60.0 * i / (engine.FAN_RAYS - 1)))
+    angles = [math.radians(1.1)] * 8 + [math.radians(a) for a in (-10.0, 0.0, 10.0)]
+    for a, angle in enumerate(angles):
+        table[engine.ANGLE_BASE + a] = scene.direction_word(angle)
+    return table, angles
+
+
+def case_crossing():
+    # Steel 3.978 mm under water at line 0 and 3.594 mm at line 31, with the
+    # reset registers and one flaw at line 26, row 170. With a slope across
+    # two lines and one pointer a node row, rays refracted at the ripple of
+    # the tracked profile crossed the fan and the flaw was imaged 4 rows high.
+    regs = {'RECORD_TIMEOUT': 0x8000}
+    table, angles = crossing_table()
+    slope = (3.594e-3 - 3.978e-3) / (31 * scene.LINE_PITCH)
+    scenes = [scene.Scene(depth=3.978e-3 + slope * 15.5 * scene.LINE_PITCH, tilt=math.degrees(math.atan(slope)),
+                          flaws=[(26 * scene.LINE_PITCH, 170 * scene.ROW_PITCH, 1.0)], flaw_amplitude=100.0,
+                          seed=91)]
+    return {'regs': regs, 'scenes': scenes, 'angles': angles, 'table': table}
+
+
 CASES = {
     'workload': case_workload,
     'steep': case_steep,
@@ -152,6 +177,7 @@ CASES = {
     'node_row': case_node_row,
     'level_pair': case_level_pair,
     'long_march': case_long_march,
+    'crossing': case_crossing,
 }
 
 
@@ -270,6 +296,18 @@ def claims_long_march(result):
     ]
 
 
+def claims_crossing(result):
+    debug = result['debug'][0]
+    profile = debug['profile']
+    grids = debug['metal_grids']['tx']
+    inner = [grids[a][16 * k + j] for a in engine.METAL_ANGLES for k in range(7, 13) for j in range(3, 13)]
+    return [
+        ('profile within 5 rows of level over the 32 lines', max(profile) - min(profile) <= 5 * 64),
+        ('every metal-path angle the same', len(set(result['table'][engine.ANGLE_BASE + a] for a in range(8))) == 1),
+        ('transmit times at every node of node rows 7 to 12, columns 3 to 12', engine.NO_PATH not in inner),
+    ]
+
+
 CLAIMS = {
     'workload': claims_workload,
     'steep': claims_steep,
@@ -280,6 +318,7 @@ CLAIMS = {
     'node_row': claims_node_row,
     'level_pair': claims_level_pair,
     'long_march': claims_long_march,
+    'crossing': claims_crossing,
 }
 
 

@@ -158,6 +158,114 @@ def wrong_peak_depth(envelope):
     return 64 * p
 
 
+def pointer_deposit(rays, first_rows=None):
+    """Deposition with one advancing pointer a node row, which lets a crossing pair take later rays' columns."""
+    first_rows = first_rows or [0] * engine.NODE_COLUMNS
+    nodes = [NO_PATH] * engine.NODES
+    for k in range(engine.NODE_ROWS):
+        def write(j, time):
+            if k >= first_rows[j]:
+                nodes[16 * k + j] = NO_PATH if time is None else min(time >> 8, engine.TIME_MAX)
+        ptr = 0
+        previous = None
+        for i, ray in enumerate(rays):
+            current = ray[k] if ray is not None else None
+            if i > 0 and current is not None:
+                live = previous is not None
+                low, high = (current, current) if not live else sorted((previous, current), key=lambda p: p[0])
+                while ptr < engine.NODE_COLUMNS and (ptr << 15) <= high[0]:
+                    if live and (ptr << 15) >= low[0]:
+                        f = (((ptr << 15) - low[0]) << 8) // (high[0] - low[0]) if high[0] != low[0] else 0
+                        write(ptr, low[1] + (((high[1] - low[1]) * f) >> 8))
+                    else:
+                        write(ptr, None)
+                    ptr += 1
+            previous = current
+        while ptr < engine.NODE_COLUMNS:
+            write(ptr, None)
+            ptr += 1
+    return nodes
+
+
+def release_slope(z):
+    """Profile and slope with the one-line doubled edge slope and no smoothing of the slope."""
+    padded = [z[0]] + list(z) + [z[-1]]
+    zs = [(padded[l] + 2 * padded[l + 1] + padded[l + 2] + 2) >> 2 for l in range(engine.LINES)]
+    slope = [2 * (zs[1] - zs[0])] + [zs[l + 1] - zs[l - 1] for l in range(1, engine.LINES - 1)]
+    return zs, slope + [2 * (zs[-1] - zs[-2])]
+
+
+def crossing_table(water_angles):
+    """Receive fan even in angle over plus and minus 30 degrees, the given metal-path angles, interface angles -10, 0, 10."""
+    table = {}
+    for i in range(engine.FAN_RAYS):
+        table[engine.FAN_BASE + i] = scene.direction_word(math.radians(-30.0 + 60.0 * i / (engine.FAN_RAYS - 1)))
+    angles = [math.radians(a) for a in list(water_angles) + [-10.0, 0.0, 10.0]]
+    for a, angle in enumerate(angles):
+        table[engine.ANGLE_BASE + a] = scene.direction_word(angle)
+    return table, angles
+
+
+def plain_surface(depth_line_0, slope):
+    """Steel surface under water with a point flaw at line 26, row 170."""
+    centre = 15.5 * scene.LINE_PITCH
+    return scene.Scene(depth=depth_line_0 + slope * centre, tilt=math.degrees(math.atan(slope)),
+                       flaws=[(26 * scene.LINE_PITCH, 170 * scene.ROW_PITCH, 1.0)], flaw_amplitude=100.0)
+
+
+def transmit_errors(grids, surface, angles, tolerance):
+    """(wrong, no path, checked, worst) over transmit times in lines 6 to 25, rows 100 to 200 against Fermat's.
+
+    A pixel is checked where Fermat's path enters the surface inside the lit part, away from its ends."""
+    surface_x = numpy.arange(-4e-3, 16.6e-3, 0.002e-3)
+    surface_z = surface.surface(surface_x)
+    rows = numpy.arange(100, 201)
+    wrong = no_path = checked = 0
+    worst = 0.0
+    for a in range(8):
+        angle = angles[a]
+        reference = 0.0 if math.sin(angle) >= 0 else scene.LAUNCH_WIDTH
+        lit = numpy.nonzero((surface_x - surface_z * math.tan(angle) >= 0)
+                            & (surface_x - surface_z * math.tan(angle) <= scene.LAUNCH_WIDTH))[0]
+        entry = ((surface_x[lit] - reference) * math.sin(angle) + surface_z[lit] * math.cos(angle)) / scene.WATER_SPEED
+        for l in range(6, 26):
+            path = numpy.hypot(l * scene.LINE_PITCH - surface_x[lit][None, :],
+                               rows[:, None] * scene.ROW_PITCH - surface_z[lit][None, :]) / scene.STEEL_SPEED
+            total = entry[None, :] + path
+            best = numpy.argmin(total, axis=1)
+            expected = total[numpy.arange(len(rows)), best] / scene.TIME_UNIT
+            inside = (best > 25) & (best < len(lit) - 26)
+            for r, time, keep in zip(rows, expected, inside):
+                if not keep:
+                    continue
+                checked += 1
+                got = engine.interp_time(grids['tx'][a], l, int(r))
+                if got == NO_PATH:
+                    no_path += 1
+                    continue
+                worst = max(worst, abs(got - time))
+                wrong += abs(got - time) > tolerance
+    return wrong, no_path, checked, worst
+
+
+def flaw_peak(image):
+    """(line, row) of the largest envelope below row 100, the envelope taken along each line."""
+    values = numpy.array(image, dtype=float)
+    weights = numpy.zeros(engine.ROWS)
+    weights[0] = weights[engine.ROWS // 2] = 1.0
+    weights[1:engine.ROWS // 2] = 2.0
+    envelope = numpy.abs(numpy.fft.ifft(numpy.fft.fft(values, axis=1) * weights, axis=1))
+    envelope[:, :100] = 0.0
+    line, row = numpy.unravel_index(numpy.argmax(envelope), envelope.shape)
+    return int(line), int(row)
+
+
+def surface_frame(surface, table, angles):
+    """Debug results of one frame of the surface with the reset registers."""
+    _, debug = engine.run_frames(engine.frame_registers({}), table, surface.records(angles), 1)
+    return debug[0]
+
+
 # TESTS
 
 class EdgePixelTest(unittest.TestCase):
@@ -238,6 +346,79 @@ class NoPathTest(unittest.TestCase):
         # the same fan with ray 4 dropped leaves every column past ray 3 unbracketed
         rays[4] = None
         self.assertEqual(engine.deposit(rays)[5:16], [NO_PATH] * 11)
+
+
+class CrossingRayTest(unittest.TestCase):
+
+    def fan(self):
+        """Three rays refracted across the fan at node row 0, then 61 straight ones, times linear in X."""
+        def ray(x_lines):
+            x = round(x_lines * (1 << 14))
+            return [(x, 8 * x, 0)] * engine.NODE_ROWS
+        rays = [ray(59.9), ray(19.5), ray(20.0)]
+        rays += [ray(1.0 + 30.0 * (i - 3) / 60) for i in range(3, engine.FAN_RAYS)]
+        rays[0] = [(x, 8 * x + (40 << 14), v) for x, _, v in rays[0]]
+        rays[1] = [(x, 8 * x + (40 << 14), v) for x, _, v in rays[1]]
+        rays[2] = [(x, 8 * x + (40 << 14), v) for x, _, v in rays[2]]
+        return rays
+
+    def straight_errors(self, nodes):
+        return [(j, nodes[j]) for j in range(1, 16) if nodes[j] != (8 * (j << 15)) >> 8]
+
+    def test_crossing_pair(self):
+        self.assertEqual(self.straight_errors(engine.deposit(self.fan())), [])
+        self.assertEqual(engine.deposit(self.fan())[0], NO_PATH)
+
+        # the pointer rule lets the crossing pair take columns 10 to 15
+        wrong = self.straight_errors(pointer_deposit(self.fan()))
+        self.assertEqual([j for j, _ in wrong], list(range(1, 16)))
+
+    def test_small_crossing_kept(self):
+        # two rays that cross by half a line still carry the column between them
+        def ray(x_lines, time):
+            return [(round(x_lines * (1 << 14)), time << 8, 0)] * engine.NODE_ROWS
+        rays = [ray(-1.0, 100), ray(1.5, 200), ray(2.5, 300), ray(2.0, 280), ray(5.0, 400)]
+        nodes = engine.deposit(rays)
+        self.assertEqual(nodes[0:3], [139, 250, 359])
+        with mock.patch.object(engine, 'ORDER_MARGIN', 0):
+            self.assertEqual(engine.deposit(rays)[1], NO_PATH)
+
+    def test_nearly_flat_surface(self):
+        table, angles = crossing_table([1.1] * 8)
+        surface = plain_surface(3.978e-3, (3.594e-3 - 3.978e-3) / (31 * scene.LINE_PITCH))
+        debug = surface_frame(surface, table, angles)
+        wrong, no_path, checked, worst = transmit_errors(debug['metal_grids'], surface, angles, 192)
+        peak = flaw_peak(debug['image'])
+        print('\nnearly flat surface: %d of %d transmit times over 3 samples from Fermat\'s (worst %.1f), '
+              '%d no path, flaw at line %d, row %d' % (wrong, checked, worst / 64, no_path, *peak))
+        self.assertEqual((wrong, no_path), (0, 0))
+        self.assertLessEqual(abs(peak[0] - 26), 1)
+        self.assertLessEqual(abs(peak[1] - 170), 1)
+
+        # the release's deposition and slope put the flaw too shallow
+        with mock.patch.object(engine, 'deposit', pointer_deposit), \
+                mock.patch.object(engine, 'smooth_profile', release_slope):
+            debug = surface_frame(surface, table, angles)
+        wrong, _, _, _ = transmit_errors(debug['metal_grids'], surface, angles, 192)
+        print('with the release\'s deposition and slope: %d wrong, flaw at line %d, row %d' % (
+            wrong, *flaw_peak(debug['image'])))
+        self.assertGreater(wrong, checked // 10)
+        self.assertGreater(abs(flaw_peak(debug['image'])[1] - 170), 1)
+
+    def test_plain_surfaces(self):
+        table, angles = crossing_table([-8.0 + 16.0 * a / 7 for a in range(8)])
+        for depth in (3.0e-3, 3.78e-3, 4.3e-3):
+            for slope in (0.0, -0.031, 0.05):
+                surface = plain_surface(depth - slope * 15.5 * scene.LINE_PITCH, slope)
+                debug = surface_frame(surface, table, angles)
+                wrong, no_path, checked, worst = transmit_errors(debug['metal_grids'], surface, angles, 192)
+                peak = flaw_peak(debug['image'])
+                print('\n%.2f mm, slope %+.3f: %d of %d over 3 samples (worst %.1f), %d no path, flaw at %d, %d' % (
+                    depth * 1e3, slope, wrong, checked, worst / 64, no_path, *peak), end='')
+                self.assertLessEqual(wrong, checked // 100, (depth, slope))
+                self.assertLessEqual(no_path, checked // 3, (depth, slope))
+                self.assertLessEqual(abs(peak[0] - 26), 1, (depth, slope))
+                self.assertLessEqual(abs(peak[1] - 170), 3, (depth, slope))
 
 
 class RefractionTest(unittest.TestCase):
