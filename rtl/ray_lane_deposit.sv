@@ -1,6 +1,6 @@
 // Metal march and node deposition of a marcher lane, one node row a cycle.
 module ray_lane_deposit #(
-  parameter int RECORD_DEPTH = 2         // records that the lane can hold or have in the engine
+  parameter int RECORD_DEPTH = 3         // records that the lane can hold or have in the engine
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -51,14 +51,15 @@ module ray_lane_deposit #(
 
   typedef enum logic [2:0] {IDLE, PAIR, DIVIDE, NODE, UPPER, SECOND, FILL} state_t;
 
-  state_t     state;
-  logic [3:0] row;
-  logic       last;                      // the current ray is the last of its source
-  logic       filling;                   // the columns left after the last ray
-  logic       early;                     // the next source's first ray came during the fill
-  logic       upper_path;                // the nodes above the surface row are no path
-  logic [4:0] head;                      // next node column of this row
-  logic [4:0] ring [15];                 // the same of the rows after it, in turn
+  state_t      state;
+  logic [3:0]  row;
+  logic        last;                     // the current ray is the last of its source
+  logic        filling;                  // the columns left after the last ray
+  logic        early;                    // the next source's first ray came during the fill
+  logic        upper_path;               // the nodes above the surface row are no path
+  logic [15:0] head;                     // node columns of this row written so far
+  logic [15:0] ring [15];                // the same of the rows after it, in turn
+  logic [15:0] order_bits;               // rows at which the pair before this one was in order, row 0 first
 
   // RECORD QUEUE
   // Records wait here in ray order while the pair before them is deposited.
@@ -122,6 +123,11 @@ module ray_lane_deposit #(
   assign {next_element, next_index, next_ray, next_live, next_first, next_x, next_t, next_tan, next_dtm,
           next_dtv} = entry_word[0];
 
+  // The ray after the head, which becomes the look-ahead ray when the head is taken.
+  logic signed [23:0] second_x;
+
+  assign second_x = entry_word[1][$bits(record_t) + $bits(record_tan) + $bits(record_dtm) + $bits(record_dtv) +: 24];
+
   // RAY RECORDS
   // The current ray keeps its values at its first row, from which it runs
   // again as the previous ray of the next pair.
@@ -146,30 +152,86 @@ module ray_lane_deposit #(
   logic               source_element;
   logic [3:0]         source_index;
 
+  // LOOK-AHEAD RAY
+  // A pair is deposited once the next ray's record heads the queue, since the
+  // next ray's order at each row decides whether the pair is taken. Its X is
+  // stepped down the rows beside the pair, the rest is read from the head.
+  logic signed [26:0] ahead_x;
+
   // ROW TEST
   // u and v are the node column's x less the previous and the current ray's.
-  logic [4:0]         ptr;
-  logic [3:0]         column;
-  logic signed [20:0] node_x;
   logic               prev_has;
   logic               cur_has;
+  logic               ahead_has;
+  logic signed [27:0] cur_lead;          // current x less previous x, plus one line
+  logic signed [27:0] ahead_lead;        // look-ahead x less current x, plus one line
+  logic               order_cur;         // the pair itself in order
+  logic               order_ahead;       // the current and the look-ahead ray in order
+  logic               taken;             // the pair is taken at this row
+  logic               swap;              // the current ray lies left of the previous
+  logic [11:0]        prev_floor;
+  logic [11:0]        cur_floor;
+  logic [12:0]        prev_ceil;
+  logic [12:0]        cur_ceil;
+  logic [12:0]        low_ceil;          // first column at or right of the lower point
+  logic [11:0]        high_floor;        // last column at or left of the higher point
+  logic               high_left;         // the higher point lies left of column 0
+  logic               low_negative;
+  logic [15:0]        span;              // columns the pair brackets
+  logic [15:0]        open;              // columns to write in this row now
+  logic               found;
+  logic [3:0]         column;
+  logic signed [20:0] node_x;
   logic signed [27:0] u;
   logic signed [27:0] v;
-  logic               in_range;
-  logic               between;           // at or right of the lower point of a live pair
   logic               low_is_cur;
   logic signed [27:0] n;                 // node x less the lower point's x
   logic signed [27:0] m;                 // node x less the higher point's x
 
-  assign ptr      = head;
-  assign column   = ptr[3:0];
-  assign node_x   = 21'({ptr, 15'd0});
-  assign prev_has = prev_live && (row >= {1'b0, prev_first});
-  assign cur_has  = cur_live && (row >= {1'b0, cur_first});
-  assign u        = 28'(node_x) - 28'(prev_x);
-  assign v        = 28'(node_x) - 28'(cur_x);
-  assign in_range = cur_has && !ptr[4] && (prev_has ? (u <= 0 || v <= 0) : (v <= 0));
-  assign between   = prev_has && (u >= 0 || v >= 0);
+  assign prev_has    = prev_live && (row >= {1'b0, prev_first});
+  assign cur_has     = cur_live && (row >= {1'b0, cur_first});
+  assign ahead_has   = !last && next_live && (row >= {1'b0, next_first});
+  assign cur_lead    = 28'(cur_x) - 28'(prev_x) + 28'sd16384;
+  assign ahead_lead  = 28'(ahead_x) - 28'(cur_x) + 28'sd16384;
+  assign order_cur   = !(prev_has && cur_has) || !cur_lead[27];
+  assign order_ahead = !(cur_has && ahead_has) || !ahead_lead[27];
+  assign taken       = prev_has && cur_has && order_bits[0] && order_cur && order_ahead;
+
+  // The column range comes from each ray's own floor and ceiling, so no wide
+  // value is selected on the way to the column search.
+  assign swap         = cur_x < prev_x;
+  assign prev_floor   = prev_x[26:15];
+  assign cur_floor    = cur_x[26:15];
+  assign prev_ceil    = 13'(signed'(prev_floor)) + 13'(|prev_x[14:0]);
+  assign cur_ceil     = 13'(signed'(cur_floor)) + 13'(|cur_x[14:0]);
+  assign low_ceil     = swap ? cur_ceil : prev_ceil;
+  assign low_negative = swap ? cur_x[26] : prev_x[26];
+  assign high_floor   = swap ? prev_floor : cur_floor;
+  assign high_left    = swap ? prev_x[26] : cur_x[26];
+
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      span[j] = !high_left && (high_floor[11:4] != 8'd0 || 12'(j) <= high_floor)
+             && (low_negative || 13'(j) >= low_ceil);
+    end
+  end
+
+  assign open = ~head & (filling ? 16'hFFFF : taken ? span : 16'h0000);
+
+  always_comb begin
+    found  = 1'b0;
+    column = 4'd0;
+    for (int j = 15; j >= 0; j--) begin
+      if (open[j]) begin
+        found  = 1'b1;
+        column = 4'(j);
+      end
+    end
+  end
+
+  assign node_x = 21'({column, 15'd0});
+  assign u      = 28'(node_x) - 28'(prev_x);
+  assign v      = 28'(node_x) - 28'(cur_x);
 
   // The previous ray is the lower when the two are level.
   assign low_is_cur = (v >= 0) && (u <= 0) && (u != 0 || v != 0);
@@ -219,11 +281,14 @@ module ray_lane_deposit #(
   assign slot_free   = !write_req || write_grant;
   // The first ray of a source needs no pass, so it is taken during the fill
   // of the source before. The switch to its source waits for the fill's end.
+  // A ray that ends a pair is taken only with the next ray queued behind it.
   assign take_early  = next_valid && filling && !early && !fill_end && (next_ray == 6'd0);
-  assign take        = ((state == IDLE) && next_valid) || take_early;
+  assign take        = ((state == IDLE) && next_valid
+                        && ((next_ray == 6'd0) || (next_ray == 6'd63) || (queued > COUNT_BITS'(1))))
+                     || take_early;
   assign new_source  = (state == IDLE) && next_valid && (next_ray == 6'd0);
-  assign column_due  = slot_free && (((state == PAIR) && in_range) || ((state == FILL) && !ptr[4]));
-  assign interpolate = column_due && (state == PAIR) && between && !far_above && !skip;
+  assign column_due  = slot_free && ((state == PAIR) || (state == FILL)) && found;
+  assign interpolate = column_due && (state == PAIR) && !far_above && !skip;
   assign gap_write   = column_due && !skip && !interpolate;
   assign to_upper    = gap_write && at_surface;
   assign node_write  = (state == NODE) && slot_free;
@@ -231,8 +296,8 @@ module ray_lane_deposit #(
   assign second_write = (state == SECOND) && slot_free;
   assign bump        = (column_due && !interpolate && !at_surface) || (node_write && !at_surface)
                      || (upper_write && !two_above) || second_write;
-  assign rotate      = ((state == PAIR) && !in_range) || ((state == FILL) && ptr[4]);
-  assign fill_end    = (state == FILL) && ptr[4] && (row == 4'd15);
+  assign rotate      = ((state == PAIR) || (state == FILL)) && !found;
+  assign fill_end    = (state == FILL) && !found && (row == 4'd15);
 
   assign interp_start = interpolate;
   assign interp_hold  = (state == DIVIDE) || (state == NODE)
@@ -325,14 +390,17 @@ module ray_lane_deposit #(
   // is loaded.
   logic step_prev;
   logic step_cur;
+  logic step_ahead;
   logic record_clk;
   logic prev_clk;
   logic cur_clk;
+  logic ahead_clk;
   logic source_clk;
   logic write_clk;
 
   assign step_prev = (state == PAIR) && rotate && (row >= {1'b0, prev_first});
   assign step_cur  = (state == PAIR) && rotate && (row >= {1'b0, cur_first});
+  assign step_ahead = (state == PAIR) && rotate && (row >= {1'b0, next_first});
 
   clock_gate u_record_gate (
     .clk     (clk),
@@ -355,6 +423,13 @@ module ray_lane_deposit #(
     .gclk    (cur_clk)
   );
 
+  clock_gate u_ahead_gate (
+    .clk     (clk),
+    .enable  (take || step_ahead),
+    .test_en (test_en),
+    .gclk    (ahead_clk)
+  );
+
   clock_gate u_source_gate (
     .clk     (clk),
     .enable  (new_source || (fill_end && early)),
@@ -369,55 +444,58 @@ module ray_lane_deposit #(
     .gclk    (write_clk)
   );
 
-  // ROW POINTERS
-  // Each pass and the fill turn the pointers once round, so the head always
-  // belongs to the row in hand.
-  logic pointers_clear;
+  // WRITTEN COLUMNS
+  // Each pass and the fill turn the rows once round, so the head always
+  // belongs to the row in hand. The order of the pair before rides along.
+  logic rows_clear;
   logic head_clk;
   logic ring_clk;
 
-  assign pointers_clear = new_source || (fill_end && early);
+  assign rows_clear = new_source || (fill_end && early);
 
   clock_gate u_head_gate (
     .clk     (clk),
-    .enable  (pointers_clear || rotate || bump),
+    .enable  (rows_clear || rotate || bump),
     .test_en (test_en),
     .gclk    (head_clk)
   );
 
   clock_gate u_ring_gate (
     .clk     (clk),
-    .enable  (pointers_clear || rotate),
+    .enable  (rows_clear || rotate),
     .test_en (test_en),
     .gclk    (ring_clk)
   );
 
   always_ff @(posedge head_clk or negedge rst_n) begin
     if (!rst_n) begin
-      head <= 5'd0;
-    end else if (pointers_clear) begin
-      head <= 5'd0;
+      head <= 16'd0;
+    end else if (rows_clear) begin
+      head <= 16'd0;
     end else if (rotate) begin
       head <= ring[0];
     end else begin
-      head <= head + 5'd1;
+      head <= head | (16'd1 << column);
     end
   end
 
   always_ff @(posedge ring_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int s = 0; s < 15; s++) begin
-        ring[s] <= 5'd0;
+        ring[s] <= 16'd0;
       end
-    end else if (pointers_clear) begin
+      order_bits <= 16'hFFFF;
+    end else if (rows_clear) begin
       for (int s = 0; s < 15; s++) begin
-        ring[s] <= 5'd0;
+        ring[s] <= 16'd0;
       end
+      order_bits <= 16'hFFFF;
     end else begin
       for (int s = 0; s < 14; s++) begin
         ring[s] <= ring[s+1];
       end
-      ring[14] <= head;
+      ring[14]   <= head;
+      order_bits <= {order_cur, order_bits[15:1]};
     end
   end
 
@@ -448,6 +526,10 @@ module ray_lane_deposit #(
   always_ff @(posedge cur_clk) begin
     cur_x <= take ? 27'(next_x) : cur_x + (27'(cur_tan) <<< 2);
     cur_t <= take ? 29'(next_t) : cur_t + (29'(cur_dtm) << 4);
+  end
+
+  always_ff @(posedge ahead_clk) begin
+    ahead_x <= take ? 27'(second_x) : ahead_x + (27'(next_tan) <<< 2);
   end
 
   always_ff @(posedge source_clk) begin

@@ -25,6 +25,7 @@ CASES = {
 SEARCHED = {
     'ridge_refracted': (scenes.RIDGE_PROFILE, scenes.ridge_table, scenes.RIDGE_REGS),
     'shelf_refracted': (scenes.SHELF_PROFILE, scenes.shelf_table, scenes.SHELF_REGS),
+    'crossing_refracted': (scenes.CROSSING_PROFILE, scenes.crossing_table, scenes.CROSSING_REGS),
 }
 
 

@@ -8,11 +8,12 @@ here=$root/tests/unit/ray
 cd "$root"
 mkdir -p "$build"
 
-refracted="gentle_refracted steep_refracted deep_refracted random_2_refracted random_10_refracted random_11_refracted"
+refracted="gentle_refracted steep_refracted deep_refracted random_2_refracted random_10_refracted random_11_refracted
+           crossing_refracted"
 python3 "$here/make_vectors.py" "$build/vectors"
 more="random_0_refracted random_4_refracted random_6_refracted random_23_refracted random_5_water node_row_refracted"
 python3 "$here/make_vectors.py" "$build/vectors" random_2_refracted random_10_refracted random_11_refracted random_13_water $more \
-  wide_fan_refracted ridge_refracted shelf_refracted
+  wide_fan_refracted ridge_refracted shelf_refracted crossing_refracted
 
 rtl="$rtl_dir/ray_marcher.sv $rtl_dir/ray_lane.sv $rtl_dir/ray_lane_march.sv $rtl_dir/ray_lane_refract.sv
      $rtl_dir/ray_lane_root.sv $rtl_dir/ray_lane_deposit.sv rtl/clock_gate.sv tests/models/sg13g2_slgcp_1.sv"
@@ -40,6 +41,7 @@ run_case() {
 
 # The cycle limits hold for the scenes with the usual ray table. Every ray
 # of the deep profile takes 64 water steps, the longest march.
+# The slowest marches found are held to the march's share of the turnaround.
 for lanes in 4 6; do
   build_bench "$lanes"
   for name in $refracted; do
@@ -48,12 +50,11 @@ for lanes in 4 6; do
   run_case "$lanes" gentle_water +max_cycles=30000
   run_case "$lanes" steep_water +max_cycles=30000
   run_case "$lanes" random_13_water
+  run_case "$lanes" wide_fan_refracted +max_cycles=35700
+  run_case "$lanes" shelf_refracted +max_cycles=35700
 done
 run_case 4 deep_refracted +max_cycles=30000
 
-# the slowest marches found, held to the march's share of the turnaround
-run_case 4 wide_fan_refracted +max_cycles=35700
-run_case 4 shelf_refracted +max_cycles=35700
 
 # a ridge on which done once came with records still queued in a lane
 run_case 4 ridge_refracted

@@ -109,3 +109,27 @@ SHELF_PROFILE = [1993, 1942, 1766, 1620, 1528, 1394, 1260, 1146, 1059, 1026, 106
 
 def shelf_table():
     return searched_table(-67.34395154, 67.17049145, True, 65.36387515, 24.06909295, 1400.0, 5233.889052)
+
+
+# CROSSING RAYS
+# A nearly flat steel surface (3.978 mm at line 0, 3.594 mm at line 31) as
+# a tracker with a two-line slope and a doubled edge difference saw it: line
+# 0 at 38.56 rows and line 1 at 39.48, and an interior ripple of a third of
+# a row every eight lines. The first rays of each plane wave refract across
+# the fan, and the slope swings around its true value inside. Reset
+# registers, the receive fan even in angle over plus and minus 30 degrees
+# and every metal-path angle at 1.1 degrees in water.
+CROSSING_REGS = {'WATER_ROW_TIME': 0xACF9, 'METAL_ROW_TIME': 0x2B64, 'SPEED_RATIO': 0x3FC9, 'T0_OFFSET': 0}
+CROSSING_PROFILE = [2468, 2527] + [round(64 * (39.78 - 0.1239 * l) + 22 * math.sin(math.pi * l / 4))
+                                   for l in range(2, 32)]
+
+
+def crossing_table():
+    table = {}
+    for i in range(64):
+        table[256 + i] = direction_word(math.radians(-30.0 + 60.0 * i / 63))
+    for a in range(8):
+        table[320 + a] = direction_word(math.radians(1.1))
+    for a, degrees in zip((8, 9, 10), (-10.0, 0.0, 10.0)):
+        table[320 + a] = direction_word(math.radians(degrees))
+    return table
