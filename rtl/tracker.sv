@@ -30,6 +30,7 @@ module tracker (
     ROOT,
     COSINE,
     SINE,
+    COPY,
     FINISH
   } state_t;
 
@@ -231,6 +232,9 @@ module tracker (
   // SEQUENCE
   // One line's fit and one line's normal take 56 cycles, fewer than the 64
   // rows of the next line, so the peak registers are always free in time.
+  // Normal l is formed once zs[l+4] is in the profile. The first, of line 4,
+  // is also written to lines 0 to 3, four cycles more, and the last, of line
+  // 27, to lines 28 to 31.
   logic        divider_start;
   logic        divider_root;
   logic [3:0]  divider_steps;
@@ -245,8 +249,10 @@ module tracker (
   logic [5:0]  normals;
   logic        final_smooth;
   logic        fit_at_end;
+  logic        edge_copy;             // the normal word just written also serves the next line
 
   assign final_smooth = smoothed == 6'd31;
+  assign edge_copy    = normals < 6'd4 || (normals >= 6'd27 && normals != 6'd31);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -280,11 +286,12 @@ module tracker (
             state <= SMOOTH;
           end
         end
-        // line 0 only fills the depth window, and line 1 gives zs[0] alone
+        // line 0 only fills the depth window, line 1 gives zs[0] alone, and
+        // the first slope waits for zs[8]
         SMOOTH: begin
           if (fits != 6'd1)
             smoothed <= smoothed + 6'd1;
-          state <= (smoothed == 6'd0) ? IDLE : SLOPE;
+          state <= (smoothed < 6'd8) ? IDLE : SLOPE;
         end
         SLOPE: begin
           state <= SQUARE;
@@ -300,13 +307,15 @@ module tracker (
           if (divider_done)
             state <= SINE;
         end
-        SINE: begin
-          if (divider_done) begin
+        SINE, COPY: begin
+          if (divider_done || state == COPY) begin
             nrm_en   <= 1'b1;
             nrm_addr <= {4'b1100, normals[4:0]};
             normals  <= normals + 6'd1;
             if (normals == 6'd31)
               state <= FINISH;
+            else if (edge_copy)
+              state <= COPY;
             else if (fits != 6'd32)
               state <= IDLE;
             else if (smoothed == 6'd31)
@@ -444,17 +453,16 @@ module tracker (
   end
 
   // SLOPE
-  logic [11:0] slope_ahead;
-  logic [11:0] slope_here;
-  logic [11:0] slope_behind;
-  logic [13:0] slope;
+  // zs[l+4] is the newest profile entry and zs[l-4] eight entries below it.
+  logic [11:0]        slope_ahead;
+  logic [11:0]        slope_behind;
+  logic signed [13:0] rise_eight;
+  logic [13:0]        slope;
 
   assign slope_ahead  = profile[383:372];
-  assign slope_here   = profile[371:360];
-  assign slope_behind = profile[359:348];
-  assign slope        = (normals == 6'd0 || normals == 6'd31)
-                      ? 14'({1'b0, slope_ahead, 1'b0}) - 14'({1'b0, slope_here, 1'b0})
-                      : 14'(slope_ahead) - 14'(slope_behind);
+  assign slope_behind = profile[287:276];
+  assign rise_eight   = 14'(slope_ahead) - 14'(slope_behind);
+  assign slope        = 14'(rise_eight >>> 2);
 
   always_ff @(posedge data_clk) begin
     if (state == SLOPE) begin

@@ -51,12 +51,8 @@ def track(image):
     sin_a = []
     cos_a = []
     for l in range(LINES):
-        if l == 0:
-            s = 2 * (zs[1] - zs[0])
-        elif l == LINES - 1:
-            s = 2 * (zs[l] - zs[l - 1])
-        else:
-            s = zs[l + 1] - zs[l - 1]
+        centre = _clamp(l, 4, LINES - 5)
+        s = (zs[centre + 4] - zs[centre - 4]) >> 2
         nrm = math.isqrt(2 ** 18 + s * s)
         cos_a.append(2 ** 23 // nrm)
         sin_a.append(-_sign(s) * ((abs(s) * 2 ** 14) // nrm))
