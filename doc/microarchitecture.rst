@@ -282,10 +282,12 @@ every ray takes 64 steps, marches in 27,355 cycles, 1,755 above the floor. We
 have not separated this term from the start and end of the march.
 
 Deposition cost. A lane deposits each pair of consecutive rays in one pass over
-the 16 node rows, so its work for a pair is
+the 16 node rows, once the record of the ray after the pair heads its queue,
+so its work for a pair is
 
 - 16 cycles, one for each node row,
-- 1 cycle for each node column written as no path,
+- 1 cycle for each node column written as no path (mostly in the fill after
+  the last ray, since only then is a column known to be left unbracketed),
 - 8 cycles for an interpolated node (the issue, four divide steps, the last
   accumulation, the lane's result register and the write),
 - 14 cycles for a surface node (a dtv pass, a time pass and the write of the
@@ -322,9 +324,28 @@ step, so that their bursts came together. With two, the unit serves the other
 lanes with a second ray each while one lane deposits a long pair, the lanes
 drift apart in phase, and a lane behind takes up to two records in 64 cycles
 once its burst is over. No queue of practical depth hides a whole burst (2,000
-cycles would need about 32 entries). A third entry measured about 600 cycles
-better on the searched worst profile (before the interpolator change) for
-another 125 register bits a lane, and was left out.
+cycles would need about 32 entries). The queue has three entries. The
+deposition's order test holds the record of the ray after the pair at the
+queue's head for the whole pass, so with two entries a lane kept only one ray
+in the unit, and the no-path columns, now written in the fill, no longer
+overlapped the passes. That version marched ``shelf_refracted`` in 35,857
+cycles and the random scenes of the unit bench in up to 31,817 at four lanes.
+The third entry (125 register bits a lane) brings them back to 35,022 and
+28,458.
+
+Written columns. Each lane keeps, for each node row, the set of node columns
+written so far in a ring of sixteen 16-bit words that turns once a pass, with
+the order bit of the pair before beside it. A pair's bracketed columns come
+from the floor and ceiling of each ray's X over the column pitch, and a
+priority encoder picks the lowest of those not yet in the set. The look-ahead
+ray's X is stepped down the rows beside the pair, and the rest of its record
+is read from the queue's head. A quick synthesis of the marcher alone at four
+lanes, with the flow's synthesis script and a bare clock constraint, gave
+24,284 cells for the release's pointer deposition, 30,288 with the written
+columns and the look-ahead on two queue entries and 32,145 with three. Its
+worst path before repair stays in the refraction unit's multiplier, and the
+deposition's worst (a ray's X step, -0.80 ns with ideal clocks) lies above
+it.
 
 A lane counts as busy while it has records claimed in the unit or in its queue,
 as well as while it deposits or has a write pending. The marcher signals done
