@@ -88,7 +88,8 @@
       "+test=long_march",
       "+test=resets +verilator+rand+reset+2",
       "+test=stuck_valid",
-      "+test=late_shot"
+      "+test=late_shot",
+      "+test=crossing"
     ]
   },
   "spec": "doc/specification.rst",

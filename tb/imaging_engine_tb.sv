@@ -969,6 +969,18 @@ module imaging_engine_tb;
     quiet_checks();
   endtask
 
+  // A nearly flat surface whose tracked profile ripples, so that refracted
+  // rays cross within the fan and a crossing pair could take the node columns
+  // of the rays after it.
+  task automatic test_crossing();
+    load_case("crossing");
+    power_up();
+    configure();
+    run_frames();
+    play_frames(0, 0);
+    quiet_checks();
+  endtask
+
   // The longest march that a search over scenes found: most receive rays lie
   // beyond the critical angle, so a few pairs carry every node of a grid.
   task automatic test_long_march();
@@ -1349,6 +1361,7 @@ module imaging_engine_tb;
       "config_change": test_config_change();
       "node_row": test_node_row();
       "long_march": test_long_march();
+      "crossing": test_crossing();
       "resets": test_resets();
       "stuck_valid": test_stuck_valid();
       "late_shot": test_late_shot();
