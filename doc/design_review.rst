@@ -540,12 +540,102 @@ Found during verification
        requested. The record timeout counts from the request and never starts,
        and the frame stalls with ``busy`` set and no error status.
      - medium
-     - The sequencer abandons the frame when the captures are not all ready
-       at the arming time-out of the specification (Acquisition), longer than
-       a whole record, and sets ``STATUS.arm_timeout``. The next frame arms
-       again. The partition is unchanged.
+     - The sequencer reports the wait in ``STATUS.arm_timeout`` at the
+       arming time-out of the specification (Acquisition), gives the start
+       again and keeps waiting (item 37). A sample-domain or core reset ends
+       the wait. The partition is unchanged.
      - ``+test=stuck_valid`` (on the RTL before the fix the flag is still clear
        60,000 cycles after the run starts).
+
+Found in release 1.3.1
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 37
+     - A deserializer that holds ``sample_valid`` for 4,096 samples, within
+       the rules for the surroundings, outlasts the 4,096-cycle arming
+       time-out of the next interface angle. Records of more than about 3,750
+       samples (7,850 for the metal angles) abandoned every frame, and
+       ``STATUS`` read 0x11.
+     - high
+     - The arming time-out ends no shot and no frame. It sets
+       ``STATUS.arm_timeout`` once and gives the start again, and the frame
+       goes on when the captures see ``sample_valid`` low.
+     - ``+test=stuck_valid``: the record of angle 8 runs on to 4,096 samples
+       and angle 9 is requested 10 cycles after ``sample_valid`` falls; the
+       wait is reported once; a sample-domain reset ends it. Fails on the
+       sequencer of release 1.3.1.
+   * - 38
+     - The guard after a late shot ended on the abandoned frame's
+       ``RECORD_TIMEOUT`` (2 cycles), and the next frame, which took 0x2000,
+       imaged the late shot's record (sample 0 eleven sample periods after
+       firing) and streamed a wrong image with no status bit.
+     - high
+     - The next frame may take its configuration while the guard runs, and
+       the guard ends on that frame's own ``RECORD_TIMEOUT`` counted from the
+       acknowledge, on every path into it; the first arming waits for it.
+     - ``+test=late_shot``, second part: the next frame is requested 8,217
+       cycles after the late acknowledge and streams bit for bit. Fails on
+       the sequencer of release 1.3.1.
+   * - 39
+     - After an abort the sequencer could raise ``acq_start`` so that the
+       captures sampled it on edge 16 of their disarm and dropped it. The
+       frame then waited 4,096 cycles for the arming time-out and set
+       ``STATUS.arm_timeout`` with ``sample_valid`` low.
+     - medium
+     - ``acq_start`` is held off for 16 cycles after an abort or a done, so a
+       start reaches the captures on edge 17 or later. This holds for sample
+       periods up to 4.33 core periods. The start is also given again at the
+       arming time-out.
+     - ``+test=late_shot``, first part: ``RECORD_TIMEOUT`` 0 and acknowledge
+       latencies of 1 to 12 cycles; each next frame is requested 13 cycles
+       after the late record ends. Fails on the sequencer of release 1.3.1.
+   * - 40
+     - Refracted rays that cross wrote the node columns of other rays. The
+       deposition took the rays in fan order with one advancing pointer a
+       node row, so a crossing pair took the columns of later rays. The
+       tracked profile's ripple and its doubled edge slope made crossings
+       common: on a nearly flat steel surface (3.98 to 3.59 mm deep), 8,328
+       of 16,160 metal transmit times in lines 6 to 25, rows 100 to 200 were
+       more than 3 samples off Fermat's, and a flaw at row 170 was imaged at
+       row 166.
+     - high
+     - A pair is taken at a node row only where it and its neighbours keep
+       their order in X within one line (one ray of look-ahead), and writes
+       only the columns not yet written in that row; columns left over are
+       written as no path after the last ray. The tracker's slope is taken
+       across eight lines and held over the four lines at each edge. Where
+       two ordered branches of a fold bracket a node, the earlier in fan
+       order writes it (specification, Ray marcher).
+     - The model's crossing-ray tests (none of those times off by more than
+       3 samples, the flaw at row 170); the ray unit bench's
+       ``crossing_refracted`` scene at four and six lanes (1,562 nodes wrong
+       on the lane of release 1.3.1); ``+test=crossing`` (1,752 of 2,048
+       words differ on release 1.3.1).
+   * - 41
+     - A register-port reset whose tree reaches the request synchronizer
+       50 ps after ``core_ack``, 20 ps before a ``clk_core`` edge, carried the
+       last access out a second time (a ``TABLE_DATA_HI`` write stored twice
+       and ``TABLE_ADDR`` ending at 7, or a ``STATUS`` clear replayed),
+       because the port reset cleared the core end of the crossing
+       asynchronously while ``pending`` and the held access sampled it.
+     - high
+     - The core end of the crossing is cleared by the core reset only. The
+       port reset reaches the core as the fall of the request through its
+       synchronizer, and the held access loads only while the port is open
+       for a new request.
+     - The register port's unit bench (``tests/unit/reg_if``): port resets at
+       32 offsets and four phases against ``clk_core``, with and without a
+       50 ps late reset at the synchronizer, 3,835 checks. It fails on the
+       register interface of release 1.3.1 with the access replayed.
 
 Open weaknesses
 ---------------
@@ -555,3 +645,24 @@ These were found by reasoning or by the unit engineers and are not fixed:
 - A partition accepts its first ``px_valid`` no earlier than 10 cycles after
   ``px_start``. The transmit interpolator waits 16, and an assertion in the
   partition watches the rule.
+- A frame held by a ``sample_valid`` that never falls stays busy until a
+  sample-domain or core reset, and rejects ray table writes meanwhile. Legal
+  records that run on past the arming time-out set ``STATUS.arm_timeout``
+  too, so firmware must read it as a report, not as an error.
+- The hold-off of ``acq_start`` after an abort has no margin: starts land on
+  edge 17 of the disarm, and the rule rests on ``acq_start`` and
+  ``acq_abort`` passing register chains of equal depth. No bench run drops a
+  start, so the second start at the arming time-out is exercised only by a
+  hand-made variant with a 15-cycle hold-off.
+- After a late shot the next frame's first arming waits up to its own
+  ``RECORD_TIMEOUT``, at most 0xFFFFFF cycles (140 ms).
+- A core reset that clears ``reg_ack`` inside the master's sampling window
+  can let the master see an acknowledge that the port's own state misses; a
+  master that still holds ``reg_req`` after the core reset then has the
+  access carried out again.
+- In the partition's capture, the core or sample reset clears the sample
+  end's toggle and status synchronizers asynchronously while core-reset-only
+  registers sample them. A sample-domain reset with skew can give one extra
+  RF write before the fault is seen; the shot then ends with
+  ``STATUS.sample_fault`` and the frame is abandoned. The partition is
+  unchanged.

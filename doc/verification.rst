@@ -209,6 +209,9 @@ plusargs                                    case             what it checks beyo
                                                              0x2000 cycles after the acknowledge, and is streamed
                                                              bit for bit.
 ``+test=node_row``                          node_row, 1      A level surface exactly on node row 2, bit for bit.
+``+test=crossing``                          crossing, 1      A nearly flat steel surface whose tracked profile
+                                                             ripples, so that refracted rays cross within the fan,
+                                                             bit for bit.
 ``+test=long_march``                        long_march, 1    The slowest ray march that a search over scenes
                                                              found (most receive rays beyond the critical
                                                              angle), bit for bit. Fails when
@@ -276,9 +279,11 @@ metal pixels just below the surface                    ``workload``, ``steep``, 
 an aborted shot's leftover samples                     ``late_delays``, ``resets`` (eight sample
                                                        resets in mid-record)
 a configuration write during a frame                   ``config_change``; ``workload`` (weight)
-20 and 21, ``sample_valid`` high after an arming       ``stuck_valid``
-22, the guard after a late shot                        ``late_shot``
-23, a start on the captures' dropped disarm edge       ``late_shot``
+20 and 37, ``sample_valid`` high after an arming       ``stuck_valid``
+38, the guard after a late shot                        ``late_shot``
+39, a start on the captures' dropped disarm edge       ``late_shot``
+40, crossing rays take other rays' node columns        ``crossing``, bit for bit
+41, a register-port reset replays an access            the register port's unit bench
 17 and 22, the ray march longer than its budget        ``long_march``, held to 37,263 cycles of
                                                        turnaround (every run is)
 ====================================================== ===========================================
