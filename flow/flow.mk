@@ -57,7 +57,7 @@ OPEN := flow/open.tcl flow/save.tcl
 # changes. The database and a DEF are saved after every stage.
 define level_stages
 $(1)_build := build/$(1)
-$(1)_views = $$(filter build/%,$$(LEF_$(1)) $$(LIBERTY_$(1)))
+$(1)_views = $$(filter build/%,$$(LEF_$(1)) $$(LIBERTY_$(1)) $$(LIBERTY_FAST_$(1)))
 $(1)_settings = $(1) $$(LEF_$(1)) $$(LIBERTY_$(1)) $$(PLACE_DENSITY_$(1)) $$(MIN_ROUTING_LAYER_$(1)) $$(MAX_ROUTING_LAYER_$(1))
 $(1)_env = LEVEL=$(1) SDC=constraints/$(1).sdc LEF="$$(LEF_$(1))" LIBERTY="$$(LIBERTY_$(1))" PLACE_DENSITY=$$(PLACE_DENSITY_$(1)) MIN_ROUTING_LAYER=$$(MIN_ROUTING_LAYER_$(1)) MAX_ROUTING_LAYER=$$(MAX_ROUTING_LAYER_$(1))
 
