@@ -314,10 +314,11 @@ source launches a fan of 64 rays, ``i = 0`` to 63:
 
 - Element ``e``: ray ``i`` starts at x = line ``2e``, depth 0, time 0, with
   direction ``ray_table[256 + i]``.
-- Angle ``a``: ray ``i`` starts at x = line ``i / 2``, depth 0, with the
-  direction ``ray_table[320 + a]`` for every ray. Its start time is
-  ``256 * T0_OFFSET + (i - i0) * step`` in Q.8, with ``step = (2 * WATER_ROW_TIME
-  * sin) >>> 14`` and ``i0 = 0`` when ``sin >= 0``, else 63.
+- Angle ``a``: ray ``i`` starts at x = line ``i / 2`` exactly (``i * 2^13`` in
+  Q7.14), depth 0, with the direction ``ray_table[320 + a]`` for every ray. Its
+  start time is ``256 * T0_OFFSET + (i - i0) * step`` in Q.8, with
+  ``step = (2 * WATER_ROW_TIME * sin) >>> 14`` and ``i0 = 0`` when
+  ``sin >= 0``, else 63.
 
 Positions are kept in lines (Q7.14 signed), depths in rows and times in 1/64
 sample (Q.8, unsigned, 24 bits). ``WATER_ROW_TIME`` and ``METAL_ROW_TIME`` are
