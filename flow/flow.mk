@@ -57,7 +57,7 @@ OPEN := flow/open.tcl flow/save.tcl
 # changes. The database and a DEF are saved after every stage.
 define level_stages
 $(1)_build := build/$(1)
-$(1)_views = $$(filter build/%,$$(LEF_$(1)) $$(LIBERTY_$(1)) $$(LIBERTY_FAST_$(1)))
+$(1)_views = $$(filter build/%,$$(LEF_$(1)) $$(LIBERTY_$(1)))
 $(1)_settings = $(1) $$(LEF_$(1)) $$(LIBERTY_$(1)) $$(PLACE_DENSITY_$(1)) $$(MIN_ROUTING_LAYER_$(1)) $$(MAX_ROUTING_LAYER_$(1))
 $(1)_env = LEVEL=$(1) SDC=constraints/$(1).sdc LEF="$$(LEF_$(1))" LIBERTY="$$(LIBERTY_$(1))" PLACE_DENSITY=$$(PLACE_DENSITY_$(1)) MIN_ROUTING_LAYER=$$(MIN_ROUTING_LAYER_$(1)) MAX_ROUTING_LAYER=$$(MAX_ROUTING_LAYER_$(1))
 
@@ -199,6 +199,7 @@ hold_missed_setting = $(if $(filter $(2),$(HOLD_MISSED_STAGES_$(1))), hold-misse
 hold_missed_files = $(if $(filter $(2),$(HOLD_MISSED_STAGES_$(1))), tools/route_hooks.tcl)
 
 define routed_stages
+$(1)_routed_views = $$($(1)_views) $$(filter build/%,$$(LIBERTY_FAST_$(1)))
 $(1)_routed_settings = $$($(1)_settings) $$(LIBERTY_FAST_$(1)) $$(CTS_CLUSTER_SIZE_$(1)) $$(CTS_MAX_SKEW_$(1)) $$(CTS_MAX_SLEW_$(1)) $$(CTS_BUFFER_DISTANCE_$(1)) $$(CTS_MAX_LOAD_$(1)) $$(CTS_CELLS_$(1)) $$(TRUNK_LAYERS_$(1)) $$(MEMORY_CLOCK_SLEW_$(1)) $$(SETUP_MARGIN_$(1)) $$(HOLD_MARGIN_$(1)) $$(MEMORY_HOLD_MARGIN_$(1)) $$(CAP_MARGIN_$(1)) $$(SLEW_MARGIN_$(1))$$(if $$(HOLD_DONT_USE_$(1)), $$(HOLD_DONT_USE_$(1)))$$(if $$(CTS_WIDE_CELL_$(1)), $$(CTS_WIDE_CELL_$(1)) $$(CTS_WIDE_SHARE_$(1)) $$(CTS_MAX_FANOUT_$(1)) $$(CTS_REPEATER_$(1)) $$(CTS_ESTIMATE_FACTOR_$(1)))
 $(1)_routed_env = $$($(1)_env) LIBERTY_FAST="$$(LIBERTY_FAST_$(1))" SIGNOFF_MODE=eol SIGNOFF_ROLE=slow \
     CTS_CLUSTER_SIZE=$$(CTS_CLUSTER_SIZE_$(1)) CTS_MAX_SKEW=$$(CTS_MAX_SKEW_$(1)) CTS_MAX_SLEW=$$(CTS_MAX_SLEW_$(1)) CTS_BUFFER_DISTANCE=$$(CTS_BUFFER_DISTANCE_$(1)) CTS_MAX_LOAD=$$(CTS_MAX_LOAD_$(1)) CTS_CELLS="$$(CTS_CELLS_$(1))" \
@@ -207,35 +208,35 @@ $(1)_routed_env = $$($(1)_env) LIBERTY_FAST="$$(LIBERTY_FAST_$(1))" SIGNOFF_MODE
     CTS_WIDE_CELL=$$(CTS_WIDE_CELL_$(1)) CTS_WIDE_SHARE=$$(CTS_WIDE_SHARE_$(1)) CTS_MAX_FANOUT=$$(CTS_MAX_FANOUT_$(1)) CTS_REPEATER=$$(CTS_REPEATER_$(1)) CTS_ESTIMATE_FACTOR=$$(CTS_ESTIMATE_FACTOR_$(1)) \
     PARTITION_CLOCK_OFFSET=$$(PARTITION_CLOCK_OFFSET_$(1))
 
-build/$(1)/stamps/clock_tree: FORCE build/$(1)/3_2_detail_place.odb $$($(1)_views)
-	@flow/stamp.sh $$@ "$$($(1)_routed_settings)$$(if $$(PARTITION_CLOCK_OFFSET_$(1)), $$(PARTITION_CLOCK_OFFSET_$(1)))" build/$(1)/3_2_detail_place.odb $$($(1)_views) $$(OPEN) $$(CLOCK_TREE_SCRIPT_$(1)) $$(CLOCK_TREE_FILES_$(1)) flow/repair.tcl constraints/$(1).sdc $$(GRADE)
+build/$(1)/stamps/clock_tree: FORCE build/$(1)/3_2_detail_place.odb $$($(1)_routed_views)
+	@flow/stamp.sh $$@ "$$($(1)_routed_settings)$$(if $$(PARTITION_CLOCK_OFFSET_$(1)), $$(PARTITION_CLOCK_OFFSET_$(1)))" build/$(1)/3_2_detail_place.odb $$($(1)_routed_views) $$(OPEN) $$(CLOCK_TREE_SCRIPT_$(1)) $$(CLOCK_TREE_FILES_$(1)) flow/repair.tcl constraints/$(1).sdc $$(GRADE)
 build/$(1)/4_1_clock_tree.odb: build/$(1)/stamps/clock_tree
 	$$($(1)_routed_env) STAGE_INPUT=build/$(1)/3_2_detail_place.odb STAGE_OUTPUT=build/$(1)/4_1_clock_tree $$(PNR) -log build/$(1)/4_1_clock_tree.log $$(CLOCK_TREE_SCRIPT_$(1))
 
-build/$(1)/stamps/global_route: FORCE $$(TREE_$(1)) $$($(1)_views)
-	@flow/stamp.sh $$@ "$$($(1)_routed_settings)$$(call hold_missed_setting,$(1),global_route)" $$(TREE_$(1)) $$($(1)_views) $$(OPEN) $$(GLOBAL_ROUTE_SCRIPT_$(1)) flow/repair.tcl constraints/$(1).sdc $$(GRADE)$$(call hold_missed_files,$(1),global_route)
+build/$(1)/stamps/global_route: FORCE $$(TREE_$(1)) $$($(1)_routed_views)
+	@flow/stamp.sh $$@ "$$($(1)_routed_settings)$$(call hold_missed_setting,$(1),global_route)" $$(TREE_$(1)) $$($(1)_routed_views) $$(OPEN) $$(GLOBAL_ROUTE_SCRIPT_$(1)) flow/repair.tcl constraints/$(1).sdc $$(GRADE)$$(call hold_missed_files,$(1),global_route)
 build/$(1)/5_1_global_route.odb: build/$(1)/stamps/global_route
 	$$($(1)_routed_env) HOLD_MISSED_ONLY=$$(call hold_missed_only,$(1),global_route) STAGE_INPUT=$$(TREE_$(1)) STAGE_OUTPUT=build/$(1)/5_1_global_route $$(PNR) -log build/$(1)/5_1_global_route.log $$(GLOBAL_ROUTE_SCRIPT_$(1))
 
-build/$(1)/stamps/detail_route: FORCE build/$(1)/5_1_global_route.odb $$($(1)_views)
-	@flow/stamp.sh $$@ "$$($(1)_routed_settings)" build/$(1)/5_1_global_route.odb $$($(1)_views) $$(OPEN) flow/detail_route.tcl
+build/$(1)/stamps/detail_route: FORCE build/$(1)/5_1_global_route.odb $$($(1)_routed_views)
+	@flow/stamp.sh $$@ "$$($(1)_routed_settings)" build/$(1)/5_1_global_route.odb $$($(1)_routed_views) $$(OPEN) flow/detail_route.tcl
 build/$(1)/5_2_detail_route.odb: build/$(1)/stamps/detail_route
 	$$($(1)_routed_env) STAGE_INPUT=build/$(1)/5_1_global_route.odb STAGE_OUTPUT=build/$(1)/5_2_detail_route $$(PNR) -log build/$(1)/5_2_detail_route.log flow/detail_route.tcl
 
-build/$(1)/stamps/fill: FORCE build/$(1)/5_2_detail_route.odb $$($(1)_views)
-	@flow/stamp.sh $$@ "$$($(1)_routed_settings)" build/$(1)/5_2_detail_route.odb $$($(1)_views) $$(OPEN) flow/fill.tcl
+build/$(1)/stamps/fill: FORCE build/$(1)/5_2_detail_route.odb $$($(1)_routed_views)
+	@flow/stamp.sh $$@ "$$($(1)_routed_settings)" build/$(1)/5_2_detail_route.odb $$($(1)_routed_views) $$(OPEN) flow/fill.tcl
 build/$(1)/5_3_fill.odb: build/$(1)/stamps/fill
 	$$($(1)_routed_env) STAGE_INPUT=build/$(1)/5_2_detail_route.odb STAGE_OUTPUT=build/$(1)/5_3_fill $$(PNR) -log build/$(1)/5_3_fill.log flow/fill.tcl
 
-build/$(1)/stamps/eco: FORCE build/$(1)/5_3_fill.odb $$($(1)_views)
-	@flow/stamp.sh $$@ "$$($(1)_routed_settings) $$(ECO_SETUP_MARGIN_$(1)) $$(ECO_CAP_MARGIN_$(1))$$(if $$(RC_CORNERS_$(1)), $$(RC_CORNERS_$(1)))$$(if $$(CLOCK_BALANCE_WINDOW_$(1)), $$(CLOCK_BALANCE_WINDOW_$(1)) $$(CLOCK_BALANCE_CELLS_$(1)) $$(ECO_CLOCK_LOAD_$(1)) $$(ECO_CLOCK_FACTOR_$(1)) $$(ECO_CLOCK_ESTIMATE_$(1)) $$(ECO_HOLD_MARGIN_$(1)) $$(CONSTANT_PORTS_$(1)))$$(call hold_missed_setting,$(1),eco)" build/$(1)/5_3_fill.odb $$($(1)_views) $$(OPEN) flow/eco.tcl $$(ECO_FILES_$(1)) flow/repair.tcl constraints/$(1).sdc $$(GRADE)$$(if $$(RC_CORNERS_$(1)), flow/spef_corner.py)$$(call hold_missed_files,$(1),eco)
+build/$(1)/stamps/eco: FORCE build/$(1)/5_3_fill.odb $$($(1)_routed_views)
+	@flow/stamp.sh $$@ "$$($(1)_routed_settings) $$(ECO_SETUP_MARGIN_$(1)) $$(ECO_CAP_MARGIN_$(1))$$(if $$(RC_CORNERS_$(1)), $$(RC_CORNERS_$(1)))$$(if $$(CLOCK_BALANCE_WINDOW_$(1)), $$(CLOCK_BALANCE_WINDOW_$(1)) $$(CLOCK_BALANCE_CELLS_$(1)) $$(ECO_CLOCK_LOAD_$(1)) $$(ECO_CLOCK_FACTOR_$(1)) $$(ECO_CLOCK_ESTIMATE_$(1)) $$(ECO_HOLD_MARGIN_$(1)) $$(CONSTANT_PORTS_$(1)))$$(call hold_missed_setting,$(1),eco)" build/$(1)/5_3_fill.odb $$($(1)_routed_views) $$(OPEN) flow/eco.tcl $$(ECO_FILES_$(1)) flow/repair.tcl constraints/$(1).sdc $$(GRADE)$$(if $$(RC_CORNERS_$(1)), flow/spef_corner.py)$$(call hold_missed_files,$(1),eco)
 build/$(1)/5_4_eco.odb: build/$(1)/stamps/eco
 	$$($(1)_routed_env) HOLD_MISSED_ONLY=$$(call hold_missed_only,$(1),eco) SETUP_MARGIN=$$(ECO_SETUP_MARGIN_$(1)) CAP_MARGIN=$$(ECO_CAP_MARGIN_$(1)) RC_CORNERS="$$(RC_CORNERS_$(1))" \
 	    CLOCK_BALANCE_WINDOW=$$(CLOCK_BALANCE_WINDOW_$(1)) CLOCK_BALANCE_CELLS="$$(CLOCK_BALANCE_CELLS_$(1))" ECO_CLOCK_LOAD=$$(ECO_CLOCK_LOAD_$(1)) \
 	    ECO_CLOCK_FACTOR=$$(ECO_CLOCK_FACTOR_$(1)) ECO_CLOCK_ESTIMATE=$$(ECO_CLOCK_ESTIMATE_$(1)) ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN_$(1)) CONSTANT_PORTS="$$(CONSTANT_PORTS_$(1))" STAGE_INPUT=build/$(1)/5_3_fill.odb STAGE_OUTPUT=build/$(1)/5_4_eco $$(PNR) -log build/$(1)/5_4_eco.log flow/eco.tcl
 
-build/$(1)/stamps/final: FORCE $$(ROUTED_$(1)) $$($(1)_views)
-	@flow/stamp.sh $$@ "$$($(1)_routed_settings)" $$(ROUTED_$(1)) $$($(1)_views) $$(OPEN) flow/final.tcl
+build/$(1)/stamps/final: FORCE $$(ROUTED_$(1)) $$($(1)_routed_views)
+	@flow/stamp.sh $$@ "$$($(1)_routed_settings)" $$(ROUTED_$(1)) $$($(1)_routed_views) $$(OPEN) flow/final.tcl
 build/$(1)/6_final.odb: build/$(1)/stamps/final
 	$$($(1)_routed_env) STAGE_INPUT=$$(ROUTED_$(1)) STAGE_OUTPUT=build/$(1)/6_final $$(PNR) -log build/$(1)/6_final.log flow/final.tcl
 
