@@ -86,8 +86,8 @@ $(eval $(call routed_stages,imaging_engine))
 # 0.075 ns tighter than the flow's placement estimate of the same layout,
 # so the hops take 0.08 ns of margin here.
 SHIFT_HOLD_MARGIN_imaging_engine := 0.08
-build/imaging_engine/stamps/shift_hold: FORCE build/imaging_engine/4_1_clock_tree.odb $(imaging_engine_views)
-	@flow/stamp.sh $@ "$(imaging_engine_routed_settings) $(SHIFT_HOLD_MARGIN_imaging_engine)" build/imaging_engine/4_1_clock_tree.odb $(imaging_engine_views) $(OPEN) flow/shift_hold.tcl constraints/imaging_engine.sdc $(GRADE)
+build/imaging_engine/stamps/shift_hold: FORCE build/imaging_engine/4_1_clock_tree.odb $(imaging_engine_routed_views)
+	@flow/stamp.sh $@ "$(imaging_engine_routed_settings) $(SHIFT_HOLD_MARGIN_imaging_engine)" build/imaging_engine/4_1_clock_tree.odb $(imaging_engine_routed_views) $(OPEN) flow/shift_hold.tcl constraints/imaging_engine.sdc $(GRADE)
 build/imaging_engine/4_2_shift_hold.odb: build/imaging_engine/stamps/shift_hold
 	$(imaging_engine_routed_env) SIGNOFF_MODE=shift HOLD_MARGIN=$(SHIFT_HOLD_MARGIN_imaging_engine) STAGE_INPUT=build/imaging_engine/4_1_clock_tree.odb STAGE_OUTPUT=build/imaging_engine/4_2_shift_hold $(PNR) -log build/imaging_engine/4_2_shift_hold.log flow/shift_hold.tcl
 
@@ -110,8 +110,8 @@ SKEW_SLACK_imaging_engine := 0.15
 SKEW_STEP_imaging_engine := 0.10
 SKEW_ROOM_imaging_engine := 0.30
 SKEW_LIMIT_imaging_engine := 0.19
-build/imaging_engine/stamps/top_eco: FORCE build/imaging_engine/5_4_eco.odb $(imaging_engine_views)
-	@flow/stamp.sh $@ "$(imaging_engine_routed_settings) $(PORT_HOLD_MARGIN_imaging_engine) $(PARTITION_HOLD_MARGIN_imaging_engine) $(SKEW_SLACK_imaging_engine) $(SKEW_STEP_imaging_engine) $(SKEW_ROOM_imaging_engine) $(SKEW_LIMIT_imaging_engine) $(RC_CORNERS_imaging_engine) $(SHIFT_HOLD_MARGIN_imaging_engine)" build/imaging_engine/5_4_eco.odb $(imaging_engine_views) $(OPEN) flow/top_eco.tcl
+build/imaging_engine/stamps/top_eco: FORCE build/imaging_engine/5_4_eco.odb $(imaging_engine_routed_views)
+	@flow/stamp.sh $@ "$(imaging_engine_routed_settings) $(PORT_HOLD_MARGIN_imaging_engine) $(PARTITION_HOLD_MARGIN_imaging_engine) $(SKEW_SLACK_imaging_engine) $(SKEW_STEP_imaging_engine) $(SKEW_ROOM_imaging_engine) $(SKEW_LIMIT_imaging_engine) $(RC_CORNERS_imaging_engine) $(SHIFT_HOLD_MARGIN_imaging_engine)" build/imaging_engine/5_4_eco.odb $(imaging_engine_routed_views) $(OPEN) flow/top_eco.tcl
 build/imaging_engine/5_5_top_eco.odb: build/imaging_engine/stamps/top_eco
 	$(imaging_engine_routed_env) RC_CORNERS="$(RC_CORNERS_imaging_engine)" PORT_HOLD_MARGIN=$(PORT_HOLD_MARGIN_imaging_engine) PARTITION_HOLD_MARGIN=$(PARTITION_HOLD_MARGIN_imaging_engine) SKEW_SLACK=$(SKEW_SLACK_imaging_engine) SKEW_STEP=$(SKEW_STEP_imaging_engine) SKEW_ROOM=$(SKEW_ROOM_imaging_engine) SKEW_LIMIT=$(SKEW_LIMIT_imaging_engine) SHIFT_HOLD_MARGIN=$(SHIFT_HOLD_MARGIN_imaging_engine) ROUTED_SPEF=build/imaging_engine/5_4_eco.routed.spef STAGE_INPUT=build/imaging_engine/5_4_eco.odb STAGE_OUTPUT=build/imaging_engine/5_5_top_eco $(PNR) -log build/imaging_engine/5_5_top_eco.log flow/top_eco.tcl
 
@@ -128,8 +128,8 @@ SIZING_SLEW_imaging_engine := 0.95
 SIZING_MAX_CHANGES_imaging_engine := 40
 SIZING_DIR := build/imaging_engine/sizing
 SIZING_SPEF := $(SIZING_DIR)/signoff/parasitics/slow_1p08V_125C.spef
-build/imaging_engine/stamps/sizing_parasitics: FORCE build/imaging_engine/5_5_top_eco.odb $(imaging_engine_views)
-	@flow/stamp.sh $@ "$(imaging_engine_routed_settings)" build/imaging_engine/5_5_top_eco.def $(imaging_engine_views) signoff/imaging_engine.toml
+build/imaging_engine/stamps/sizing_parasitics: FORCE build/imaging_engine/5_5_top_eco.odb $(imaging_engine_routed_views)
+	@flow/stamp.sh $@ "$(imaging_engine_routed_settings)" build/imaging_engine/5_5_top_eco.def $(imaging_engine_routed_views) signoff/imaging_engine.toml
 $(SIZING_SPEF): build/imaging_engine/stamps/sizing_parasitics
 	@mkdir -p $(SIZING_DIR)
 	signoff run signoff/imaging_engine.toml --only parasitics -j $(THREADS) -D routed_def=build/imaging_engine/5_5_top_eco.def \
@@ -143,8 +143,8 @@ $(SIZING_DIR)/changes.txt: $(SIZING_SPEF) flow/signoff_sizing.tcl constraints/im
 	    CHANGES=$@.new openroad -no_splash -exit flow/signoff_sizing.tcl > $(SIZING_DIR)/sizing.log 2>&1 || (tail -20 $(SIZING_DIR)/sizing.log; exit 1)
 	@grep '^sizing:' $(SIZING_DIR)/sizing.log
 	mv $@.new $@
-build/imaging_engine/stamps/sizing: FORCE $(SIZING_DIR)/changes.txt build/imaging_engine/5_5_top_eco.odb $(imaging_engine_views)
-	@flow/stamp.sh $@ "$(imaging_engine_routed_settings)" $(SIZING_DIR)/changes.txt build/imaging_engine/5_5_top_eco.odb $(imaging_engine_views) $(OPEN) flow/sizing_eco.tcl
+build/imaging_engine/stamps/sizing: FORCE $(SIZING_DIR)/changes.txt build/imaging_engine/5_5_top_eco.odb $(imaging_engine_routed_views)
+	@flow/stamp.sh $@ "$(imaging_engine_routed_settings)" $(SIZING_DIR)/changes.txt build/imaging_engine/5_5_top_eco.odb $(imaging_engine_routed_views) $(OPEN) flow/sizing_eco.tcl
 build/imaging_engine/5_6_sizing.odb: build/imaging_engine/stamps/sizing
 	$(imaging_engine_routed_env) CHANGES=$(SIZING_DIR)/changes.txt STAGE_INPUT=build/imaging_engine/5_5_top_eco.odb STAGE_OUTPUT=build/imaging_engine/5_6_sizing $(PNR) -log build/imaging_engine/5_6_sizing.log flow/sizing_eco.tcl
 
