@@ -128,8 +128,9 @@ SIZING_SLEW_imaging_engine := 0.95
 SIZING_MAX_CHANGES_imaging_engine := 40
 SIZING_DIR := build/imaging_engine/sizing
 SIZING_SPEF := $(SIZING_DIR)/signoff/parasitics/slow_1p08V_125C.spef
-build/imaging_engine/stamps/sizing_parasitics: FORCE build/imaging_engine/5_5_top_eco.odb $(imaging_engine_routed_views)
-	@flow/stamp.sh $@ "$(imaging_engine_routed_settings)" build/imaging_engine/5_5_top_eco.def $(imaging_engine_routed_views) signoff/imaging_engine.toml
+# The sign-off command reads the partition's hand-off views at every corner.
+build/imaging_engine/stamps/sizing_parasitics: FORCE build/imaging_engine/5_5_top_eco.odb $(imaging_engine_routed_views) $(beam_partition_VIEWS) build/beam_partition/6_final.gds
+	@flow/stamp.sh $@ "$(imaging_engine_routed_settings)" build/imaging_engine/5_5_top_eco.def $(imaging_engine_routed_views) $(beam_partition_VIEWS) build/beam_partition/6_final.gds signoff/imaging_engine.toml
 $(SIZING_SPEF): build/imaging_engine/stamps/sizing_parasitics
 	@mkdir -p $(SIZING_DIR)
 	signoff run signoff/imaging_engine.toml --only parasitics -j $(THREADS) -D routed_def=build/imaging_engine/5_5_top_eco.def \
