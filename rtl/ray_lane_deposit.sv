@@ -60,6 +60,7 @@ module ray_lane_deposit #(
   logic [15:0] head;                     // node columns of this row written so far
   logic [15:0] ring [15];                // the same of the rows after it, in turn
   logic [15:0] order_bits;               // rows at which the pair before this one was in order, row 0 first
+  logic        fresh;                    // the first pass of a source: the ring still holds the source before
 
   // RECORD QUEUE
   // Records wait here in ray order while the pair before them is deposited.
@@ -195,7 +196,7 @@ module ray_lane_deposit #(
   assign ahead_lead  = 28'(ahead_x) - 28'(cur_x) + 28'sd16384;
   assign order_cur   = !(prev_has && cur_has) || !cur_lead[27];
   assign order_ahead = !(cur_has && ahead_has) || !ahead_lead[27];
-  assign taken       = prev_has && cur_has && order_bits[0] && order_cur && order_ahead;
+  assign taken       = prev_has && cur_has && (order_bits[0] || fresh) && order_cur && order_ahead;
 
   // The column range comes from each ray's own floor and ceiling, so no wide
   // value is selected on the way to the column search.
@@ -447,11 +448,27 @@ module ray_lane_deposit #(
   // WRITTEN COLUMNS
   // Each pass and the fill turn the rows once round, so the head always
   // belongs to the row in hand. The order of the pair before rides along.
+  // The ring is never cleared, which saves a clear gate on each of its bits.
+  // The first pass of a source reads its words as empty and its order bits
+  // as set, since they still belong to the source before, except for row 0,
+  // which the pass itself wrote and gets back at its last row.
   logic rows_clear;
+  logic stale;
   logic head_clk;
   logic ring_clk;
 
   assign rows_clear = new_source || (fill_end && early);
+  assign stale      = fresh && (row != 4'd15);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fresh <= 1'b1;
+    end else if (rows_clear) begin
+      fresh <= 1'b1;
+    end else if (rotate && (row == 4'd15)) begin
+      fresh <= 1'b0;
+    end
+  end
 
   clock_gate u_head_gate (
     .clk     (clk),
@@ -462,7 +479,7 @@ module ray_lane_deposit #(
 
   clock_gate u_ring_gate (
     .clk     (clk),
-    .enable  (rows_clear || rotate),
+    .enable  (rotate),
     .test_en (test_en),
     .gclk    (ring_clk)
   );
@@ -470,7 +487,7 @@ module ray_lane_deposit #(
   always_ff @(posedge head_clk or negedge rst_n) begin
     if (!rst_n) begin
       head <= 16'd0;
-    end else if (rows_clear) begin
+    end else if (rows_clear || (rotate && stale)) begin
       head <= 16'd0;
     end else if (rotate) begin
       head <= ring[0];
@@ -479,24 +496,12 @@ module ray_lane_deposit #(
     end
   end
 
-  always_ff @(posedge ring_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int s = 0; s < 15; s++) begin
-        ring[s] <= 16'd0;
-      end
-      order_bits <= 16'hFFFF;
-    end else if (rows_clear) begin
-      for (int s = 0; s < 15; s++) begin
-        ring[s] <= 16'd0;
-      end
-      order_bits <= 16'hFFFF;
-    end else begin
-      for (int s = 0; s < 14; s++) begin
-        ring[s] <= ring[s+1];
-      end
-      ring[14]   <= head;
-      order_bits <= {order_cur, order_bits[15:1]};
+  always_ff @(posedge ring_clk) begin
+    for (int s = 0; s < 14; s++) begin
+      ring[s] <= ring[s+1];
     end
+    ring[14]   <= head;
+    order_bits <= {order_cur, order_bits[15:1]};
   end
 
   // RECORDS AND ROW STEPS
