@@ -1,6 +1,6 @@
 // Metal march and node deposition of a marcher lane, one node row a cycle.
 module ray_lane_deposit #(
-  parameter int RECORD_DEPTH = 3         // records that the lane can hold or have in the engine
+  parameter int RECORD_DEPTH = 2         // records that the lane can hold or have in the engine
 ) (
   input  logic               clk,
   input  logic               rst_n,

@@ -41,7 +41,9 @@ run_case() {
 
 # The cycle limits hold for the scenes with the usual ray table. Every ray
 # of the deep profile takes 64 water steps, the longest march.
-# The slowest marches found are held to the march's share of the turnaround.
+# The slowest marches found are held to 36,500 cycles, about 640 above the
+# slowest (shelf_refracted at four lanes) and 1,248 below the 37,748 at which
+# the turnaround reaches its 40,000.
 for lanes in 4 6; do
   build_bench "$lanes"
   for name in $refracted; do
@@ -50,8 +52,8 @@ for lanes in 4 6; do
   run_case "$lanes" gentle_water +max_cycles=30000
   run_case "$lanes" steep_water +max_cycles=30000
   run_case "$lanes" random_13_water
-  run_case "$lanes" wide_fan_refracted +max_cycles=35700
-  run_case "$lanes" shelf_refracted +max_cycles=35700
+  run_case "$lanes" wide_fan_refracted +max_cycles=36500
+  run_case "$lanes" shelf_refracted +max_cycles=36500
 done
 run_case 4 deep_refracted +max_cycles=30000
 
