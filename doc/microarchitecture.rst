@@ -366,28 +366,38 @@ step, so that their bursts came together. With two, the unit serves the other
 lanes with a second ray each while one lane deposits a long pair, the lanes
 drift apart in phase, and a lane behind takes up to two records in 64 cycles
 once its burst is over. No queue of practical depth hides a whole burst (2,000
-cycles would need about 32 entries). The queue has three entries. The
+cycles would need about 32 entries). The queue has two entries. The
 deposition's order test holds the record of the ray after the pair at the
-queue's head for the whole pass, so with two entries a lane kept only one ray
-in the unit, and the no-path columns, now written in the fill, no longer
-overlapped the passes. That version marched ``shelf_refracted`` in 35,857
-cycles and the random scenes of the unit bench in up to 31,817 at four lanes.
-The third entry (125 register bits a lane) brings them back to 35,022 and
-28,458.
+queue's head for the whole pass, so a lane keeps only one ray in the unit
+while it deposits, and the no-path columns, now written in the fill, no longer
+overlap the passes. A third entry (125 register bits a lane) brought
+``shelf_refracted`` from 35,857 to 35,022 cycles at four lanes and the random
+scenes of the unit bench from up to 31,817 to 28,458, but it took 1,703 cells
+of the top's synthesis, which put the top over its size limit of 48,000 cells
+(one and a half times the planned 32,000). The march on two entries stays
+within the turnaround, as the figures below show.
 
 Written columns. Each lane keeps, for each node row, the set of node columns
 written so far in a ring of sixteen 16-bit words that turns once a pass, with
-the order bit of the pair before beside it. A pair's bracketed columns come
+the order bit of the pair before beside it. The ring is never cleared. A flag
+marks the first pass of a source, in which the words and order bits that come
+round still belong to the source before and are read as empty and in order.
+Only row 0, which that pass wrote itself, comes back at its last row and is
+read as it stands. A synchronous clear of the ring at each source cost about
+490 cells a lane in the top's synthesis. A pair's bracketed columns come
 from the floor and ceiling of each ray's X over the column pitch, and a
 priority encoder picks the lowest of those not yet in the set. The look-ahead
 ray's X is stepped down the rows beside the pair, and the rest of its record
 is read from the queue's head. A quick synthesis of the marcher alone at four
 lanes, with the flow's synthesis script and a bare clock constraint, gave
 24,284 cells for the release's pointer deposition, 30,288 with the written
-columns and the look-ahead on two queue entries and 32,145 with three. Its
-worst path before repair stays in the refraction unit's multiplier, and the
-deposition's worst (a ray's X step, -0.80 ns with ideal clocks) lies above
-it.
+columns cleared at each source and the look-ahead on two queue entries, and
+32,145 with three. With the ring left uncleared, three entries gave 30,920
+and two entries, the present design, 28,833. The top's synthesis went from
+48,560 to 46,592 and then 44,889 cells in the same two steps. The marcher's
+latest path in that quick synthesis runs from a deposition X register into
+the interpolator's divisor and is met with 0.02 ns to spare by the tool's
+estimate of the layout.
 
 A lane counts as busy while it has records claimed in the unit or in its queue,
 as well as while it deposits or has a write pending. The marcher signals done
@@ -438,31 +448,45 @@ Neither search script is in the repository.
 
 Measured figures. The "before" column is the RTL before the queue (commit
 5917b9c), the "after" column the RTL with the queue, the overlapped
-interpolator and the busy fix (commit 0de6982, unchanged since). Unit bench
-figures come from ``tests/unit/ray/run.sh`` (with ``RAY_RTL`` set to an
-export of the older RTL for the first column). The testbench figures of the
-"after" column come from ``signoff run signoff/imaging_engine.toml --only
-design,bench`` on commit 046d7f5, in which all ten runs pass.
+interpolator and the busy fix (commit 0de6982). The "now" column is the
+present RTL, with the mended deposition, the uncleared ring and two queue
+entries. Unit bench figures come from ``tests/unit/ray/run.sh`` (with
+``RAY_RTL`` set to an export of the older RTL for the first column). The
+testbench figures of the "after" column come from ``signoff run
+signoff/imaging_engine.toml --only design,bench`` on commit 046d7f5, in which
+all ten runs pass, and those of the "now" column from the same command, in
+which all twelve runs pass.
 
-============================== ======== ======== ====================================
-figure                         before   after    run
-============================== ======== ======== ====================================
-march, ``shelf_refracted``     37,365   35,011   unit bench, limit 35,700
-march, ``wide_fan_refracted``  36,812   34,262   unit bench, limit 35,700
-march, ``ridge_refracted``     29,243   26,935   unit bench, no write after done
-march, every ray 64 steps      28,586   27,355   unit bench, deep profile
-march, steep profile           31,245   30,045   unit bench
-turnaround, ``long_march``     38,371   35,672   testbench, limits 37,263 and 40,000
-turnaround, workload           34,452   31,718   testbench, ``FIGURE turnaround_cycles``
-============================== ======== ======== ====================================
+============================== ======== ======== ======== ==============================
+figure                         before   after    now      run
+============================== ======== ======== ======== ==============================
+march, ``shelf_refracted``     37,365   35,011   35,857   unit bench, limit 36,500
+march, ``wide_fan_refracted``  36,812   34,262   35,332   unit bench, limit 36,500
+march, ``ridge_refracted``     29,243   26,935   29,233   unit bench, no write after done
+march, every ray 64 steps      28,586   27,355   28,140   unit bench, deep profile
+march, steep profile           31,245   30,045   30,637   unit bench
+turnaround, ``long_march``     38,371   35,672   34,838   testbench, limits 37,263 and
+                                                          40,000
+turnaround, workload           34,452   31,718   32,481   testbench, ``FIGURE
+                                                          turnaround_cycles``
+============================== ======== ======== ======== ==============================
 
-The worst march found is 35,011 cycles (``shelf_refracted``), about 37,263 of
-turnaround and 2,737 below the requirement. The ``long_march`` and workload
+The worst march found is 35,857 cycles (``shelf_refracted``), about 38,109 of
+turnaround and 1,891 below the requirement. The ``long_march`` and workload
 figures of the "before" column were run at commit 5c0d772, whose RTL is that
 of 5917b9c. The unit bench holds ``shelf_refracted`` and
-``wide_fan_refracted`` to 35,700 cycles and fails on the RTL before the queue,
+``wide_fan_refracted`` to 36,500 cycles and fails on the RTL before the queue,
 and it fails any node write in the cycle of done or later (159 such writes on
-``ridge_refracted`` with the RTL of commit a7d2b4d, before the busy fix).
+``ridge_refracted`` with the RTL of commit a7d2b4d, before the busy fix). The
+testbench still holds every frame to 37,263 cycles, the turnaround of the
+35,011-cycle march that was the slowest found before the deposition's mend,
+and ``long_march`` stays 2,425 cycles under it.
+
+The present RTL at six lanes marches ``shelf_refracted`` in 30,885 cycles and
+``wide_fan_refracted`` in 30,053 in the unit bench (28,611 and 27,139 with
+three queue entries). The testbench's ``long_march`` and workload runs, built
+with six lanes under Verilator outside the sign-off command, give turnarounds
+of 30,670 and 29,118 cycles (29,549 and 28,582 with three entries).
 
 Cost. A quick synthesis of the top with the flow's synthesis script gave
 39,255 cells before the queue (commit 5c0d772) and 40,585 with the queue and

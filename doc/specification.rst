@@ -76,7 +76,7 @@ item                            budget    basis
 acquisition                     3,072     1,024 samples at 40 MHz
 interface sweep                 4,096     2,048 pixels, 2 cycles each
 metal sweep (``angle_cycles``)  16,800    16,384 for 8,192 pixels, 100 fill/drain
-turnaround                      40,000    march 25,600 to 35,022, tracker and drains 2,252
+turnaround                      40,000    march 25,600 to 35,857, tracker and drains 2,252
 =============================== ========= =======================================
 
 ``angle_cycles`` counts from the first RF read of a metal sweep to its last
@@ -480,14 +480,14 @@ The refraction unit so sets a floor of 25,600 cycles for the refracted march
 number of water steps. A plane-wave ray lengthens each of the two beats in
 which it sits in the unit's first two stages, so the floor can rise by up to
 1,024 cycles when lanes on angle and element sources take turns. A lane holds
-up to three rays in the refraction unit or in its queue of records, one of
-them the look-ahead ray of the pair in hand, so the unit goes on serving the
-other lanes while one lane deposits a pair that brackets many nodes. The two
-lanes of a pair share one node interpolator, which can start a node every four
-cycles. The march measures 27,304 cycles at four lanes when every ray needs 64
-water steps, 29,776 on a steep profile and 35,022 on the slowest profile found
-by search, where most rays of a wide receive fan lie
-beyond the critical angle. That figure is the worst found by search over
+up to two rays in the refraction unit or in its queue of records. While it
+deposits a pair, one of them is the look-ahead ray at the head of its queue,
+so the unit serves the other lanes while one lane deposits a pair that
+brackets many nodes. The two lanes of a pair share one node interpolator,
+which can start a node every four cycles. The march measures 28,140 cycles at
+four lanes when every ray needs 64 water steps, 30,637 on a steep profile and
+35,857 on the slowest profile found by search, where most rays of a wide
+receive fan lie beyond the critical angle. That figure is the worst found by search over
 profiles, fans, steering and speeds, not a derived bound, and the true maximum
 is not known. The turnaround is the march and 2,252 cycles for the tracker and
 the drains (measured alike in three frames), so a march of up to 37,748

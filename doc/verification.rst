@@ -106,11 +106,14 @@ follows the last read of angle 10, so ``TURNAROUND`` is at most the time from
 the end of the record of angle 10 to the request of angle 1.
 
 The specification's cycle budget also bounds it from above. It gives the
-turnaround as the march, 25,600 to 35,011 cycles, plus 2,252 cycles for the
-tracker and the drains, so no frame may report more than 37,263. The upper end
-of the march is the slowest that a search over scenes found, not a derived
-bound. A frame over it is either a slower march than the search found, which
-the budget would have to take up, or a fault that slows the march.
+turnaround as the march plus 2,252 cycles for the tracker and the drains. The
+bench takes the march as at most 35,011 cycles, the slowest that a search over
+scenes found before the deposition's mend, so no frame may report more than
+37,263. The specification's upper end is now 35,857 (``shelf_refracted`` in
+the ray marcher's unit bench, on two queue entries), which no case of this
+bench reaches. Neither figure is a derived bound. A frame over 37,263 is
+either a slower march than the search found, which the budget would have to
+take up, or a fault that slows the march.
 
 A run passes when its last line is ``BENCH PASS``. Any error is printed with
 its time, the first eight word mismatches of a run with frame, line and word,
