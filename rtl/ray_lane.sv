@@ -63,7 +63,8 @@ module ray_lane #(
   logic [1:0]         interp_hold;
   logic [1:0]         interp_surface;
   logic signed [27:0] interp_near     [2];
-  logic signed [27:0] interp_far      [2];
+  logic               interp_at_high  [2];
+  logic [27:0]        interp_width    [2];
   logic [28:0]        interp_low_t    [2];
   logic [28:0]        interp_high_t   [2];
   logic [17:0]        interp_low_dtv  [2];
@@ -153,7 +154,6 @@ module ray_lane #(
   // forms its values from those of its owner.
   logic               start_lane;
   logic signed [27:0] n;
-  logic signed [27:0] m;
   logic [27:0]        d;
   logic               exact;
   logic               level;
@@ -162,10 +162,9 @@ module ray_lane #(
 
   assign start_lane = begin_node ? pick : owner;
   assign n          = interp_near[start_lane];
-  assign m          = interp_far[start_lane];
-  assign d          = 28'(n - m);
-  assign exact      = (m == 0) && (n != 0);
-  assign level      = (m == 0) && (n == 0);
+  assign d          = interp_width[start_lane];
+  assign exact      = interp_at_high[start_lane] && (d != '0);
+  assign level      = d == '0;
   assign low_t      = interp_low_t[owner];
   assign low_dtv    = interp_low_dtv[owner];
 
@@ -373,7 +372,8 @@ module ray_lane #(
         .interp_hold     (interp_hold[l]),
         .interp_surface  (interp_surface[l]),
         .interp_near     (interp_near[l]),
-        .interp_far      (interp_far[l]),
+        .interp_at_high  (interp_at_high[l]),
+        .interp_width    (interp_width[l]),
         .interp_low_t    (interp_low_t[l]),
         .interp_high_t   (interp_high_t[l]),
         .interp_low_dtv  (interp_low_dtv[l]),
@@ -413,7 +413,8 @@ module ray_lane #(
       assign interp_hold[l]          = 1'b0;
       assign interp_surface[l]       = 1'b0;
       assign interp_near[l]          = '0;
-      assign interp_far[l]           = '0;
+      assign interp_at_high[l]       = 1'b0;
+      assign interp_width[l]         = '0;
       assign interp_low_t[l]         = '0;
       assign interp_high_t[l]        = '0;
       assign interp_low_dtv[l]       = '0;

@@ -28,7 +28,8 @@ module ray_lane_deposit #(
   output logic               interp_hold,     // the lane still needs the unit's values
   output logic               interp_surface,  // the nodes above the surface follow: dtv first
   output logic signed [27:0] interp_near,     // node x less the lower point's x, n >= 0
-  output logic signed [27:0] interp_far,      // node x less the higher point's x, m <= 0
+  output logic               interp_at_high,  // the node lies on the higher point
+  output logic [27:0]        interp_width,    // the higher point's x less the lower's
   output logic [28:0]        interp_low_t,
   output logic [28:0]        interp_high_t,
   output logic [17:0]        interp_low_dtv,
@@ -187,7 +188,8 @@ module ray_lane_deposit #(
   logic signed [27:0] v;
   logic               low_is_cur;
   logic signed [27:0] n;                 // node x less the lower point's x
-  logic signed [27:0] m;                 // node x less the higher point's x
+  logic [27:0]        width;
+  logic signed [26:0] high_x;
 
   assign prev_has    = prev_live && (row >= {1'b0, prev_first});
   assign cur_has     = cur_live && (row >= {1'b0, cur_first});
@@ -234,10 +236,15 @@ module ray_lane_deposit #(
   assign u      = 28'(node_x) - 28'(prev_x);
   assign v      = 28'(node_x) - 28'(cur_x);
 
-  // The previous ray is the lower when the two are level.
-  assign low_is_cur = (v >= 0) && (u <= 0) && (u != 0 || v != 0);
+  // Only columns that the pair brackets are interpolated, and there the
+  // current ray is the lower point exactly when it lies left of the previous
+  // one (the previous is the lower when the two are level). The pair's width
+  // is formed from the rays alone, which keeps the column search off the
+  // path to the divider.
+  assign low_is_cur = swap;
   assign n          = low_is_cur ? v : u;
-  assign m          = low_is_cur ? u : v;
+  assign width      = swap ? 28'(prev_x) - 28'(cur_x) : 28'(cur_x) - 28'(prev_x);
+  assign high_x     = swap ? prev_x : cur_x;
 
   // SURFACE RULE
   logic [2:0]        k1;
@@ -258,7 +265,8 @@ module ray_lane_deposit #(
   // The pair's points hold while the shared unit forms a node.
   assign interp_surface  = at_surface;
   assign interp_near     = n;
-  assign interp_far      = m;
+  assign interp_at_high  = (high_x[14:0] == 15'd0) && (high_x[26:15] == 12'(column));
+  assign interp_width    = width;
   assign interp_low_t    = low_is_cur ? cur_t : prev_t;
   assign interp_high_t   = low_is_cur ? prev_t : cur_t;
   assign interp_low_dtv  = low_is_cur ? cur_dtv : prev_dtv;
