@@ -983,6 +983,8 @@ module imaging_engine_tb;
 
   // The longest march that a search over scenes found: most receive rays lie
   // beyond the critical angle, so a few pairs carry every node of a grid.
+  localparam int LONG_MARCH_TURNAROUND = 35700;
+
   task automatic test_long_march();
     load_case("long_march");
     power_up();
@@ -995,6 +997,14 @@ module imaging_engine_tb;
     note($sformatf("long march: turnaround %0d cycles", turnaround_worst));
     if (turnaround_worst > TURNAROUND_LIMIT)
       fail($sformatf("turnaround_cycles %0d exceeds %0d", turnaround_worst, TURNAROUND_LIMIT));
+
+    // The refraction unit's beats (15 slots for an element ray, 17 for a
+    // plane-wave ray) give this case 34,838 cycles of turnaround. Element
+    // rays on the long beat would take it to about 36,600, still inside the
+    // budget, so the case is held to 2.5% over its own figure.
+    if (turnaround_worst > LONG_MARCH_TURNAROUND)
+      fail($sformatf("long march: turnaround %0d cycles exceeds the %0d that the refraction beats give",
+                     turnaround_worst, LONG_MARCH_TURNAROUND));
   endtask
 
   // Edges of clk_reg from the release of the core and register-port resets
