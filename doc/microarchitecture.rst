@@ -394,10 +394,15 @@ lanes, with the flow's synthesis script and a bare clock constraint, gave
 columns cleared at each source and the look-ahead on two queue entries, and
 32,145 with three. With the ring left uncleared, three entries gave 30,920
 and two entries, the present design, 28,833. The top's synthesis went from
-48,560 to 46,592 and then 44,889 cells in the same two steps. The marcher's
-latest path in that quick synthesis runs from a deposition X register into
-the interpolator's divisor and is met with 0.02 ns to spare by the tool's
-estimate of the layout.
+48,560 to 46,592 and then 44,889 cells in the same two steps.
+
+The pair's width (the higher X less the lower) is formed from the two rays'
+X registers and sent to the interpolator as its divisor, and the exact-node
+test compares the higher X with the column. Formed from the node offsets
+instead, the divisor followed the column search through two subtractions,
+and on the first layout with the written columns that path missed setup by
+0.091 ns at the sign-off command's parasitics. With the width the top
+synthesizes to 43,956 cells.
 
 A lane counts as busy while it has records claimed in the unit or in its queue,
 as well as while it deposits or has a write pending. The marcher signals done
