@@ -218,7 +218,10 @@ plusargs                                    case             what it checks beyo
 ``+test=long_march``                        long_march, 1    The slowest ray march that a search over scenes
                                                              found (most receive rays beyond the critical
                                                              angle), bit for bit. Fails when
-                                                             ``turnaround_cycles`` exceeds 40,000.
+                                                             ``turnaround_cycles`` exceeds 40,000, or when
+                                                             ``TURNAROUND`` exceeds 35,700, 2.5% over the
+                                                             34,838 that the refraction unit's beats give
+                                                             this case.
 =========================================== ================ =======================================================
 
 Outcomes of the reset sweep
