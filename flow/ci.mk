@@ -16,11 +16,13 @@ ci:
 	done
 
 # UNIT BENCHES
-# The top's units against their golden models, and the register port's
-# crossing under resets at every phase of the core clock.
+# The reference model's own tests, the top's units against their golden
+# models, and the register port's crossing under resets at every phase of
+# the core clock.
 CI_UNITS := top reg_if ray tracker compound
 
 ci-units:
+	python3 -m unittest model.test_model
 	@for unit in $(CI_UNITS); do \
 	    echo "unit bench $$unit"; \
 	    bash tests/unit/$$unit/run.sh || exit 1; \
