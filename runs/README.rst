@@ -10,10 +10,11 @@ final density overflow. From run 11 on the partition is routed, and from
 run 21 the top, and WNS, TNS and hold are the sign-off's worst over every
 mode and corner on its own extraction, overflow is that of global routing,
 and DRC counts the router's violations. Runs 30 and 31 give the flow's own
-end-of-life slack on its own extraction, and runs 32 to 69 sign-off's (runs
+end-of-life slack on its own extraction, and runs 32 to 72 sign-off's (runs
 37 to 39, 43, 44, 46, 48, 49, 51 to 57, 61, 62, 64 and 66 to 68 from its
 slack and electrical checks alone, runs 45, 59 and 60 also from its clock and power
-checks, run 41 from its mutant check alone). Runs 47, 50 and 63 stopped being
+checks, run 41 from its mutant check alone). Run 70 gives the sizing
+stage's own timing on sign-off's parasitics. Runs 47, 50 and 63 stopped being
 judged at global routing.
 
 ===== ============== ======================================= ============ ========= ========== ====== =========== ===== ============= ===========================
@@ -168,6 +169,12 @@ run   level          change                                  stage        WNS (n
                      views, built from its floorplan         sizing                                                                   top hold at missed ends
 69    imaging_engine whole sign-off with --record, then the  routed,      +0.099    0          +0.016 79          0     1,052,608     Release 1.3.1
                      release run of 0217f0c                  sizing
+70    imaging_engine RTL with the repairs of release 1.3.1   routed,      -0.091    --         --     1,290       0     not recorded  Function defects of release
+                     (written columns, two record entries)   sizing                                                                   1.3.1 and the new top layout
+71    imaging_engine divisor from the pair's width; whole    routed,      +0.135    0          +0.025 527         0     1,144,310     Function defects of release
+                     sign-off with --record                  sizing                                                                   1.3.1 and the new top layout
+72    beam_partition whole sign-off with --record again on   routed, ECO  +0.109    0          +0.067 0           0     228,128       Function defects of release
+                     the unchanged layout, before run 71                                                                              1.3.1 and the new top layout
 ===== ============== ======================================= ============ ========= ========== ====== =========== ===== ============= ===========================
 
 WNS and TNS are the worst over all path groups of the level. Cell area is the
