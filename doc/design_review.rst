@@ -656,6 +656,15 @@ These were found by reasoning or by the unit engineers and are not fixed:
   hand-made variant with a 15-cycle hold-off.
 - After a late shot the next frame's first arming waits up to its own
   ``RECORD_TIMEOUT``, at most 0xFFFFFF cycles (140 ms).
+- The tracked profile sags at its edge lines (1.5 rows shallow at line 0 on
+  the crossing case's surface), which tilts the edge normals, and the slope
+  across eight lines blurs changes of slope narrower than that; the four
+  lines at each edge take their neighbour's slope.
+- Where two ordered branches of a fold both bracket a node, the earlier in
+  fan order writes it, which need not be the first arrival.
+- The written-column sets and the look-ahead ray add about 1,000 cells to
+  each ray-marcher lane, and the record queue went back to two entries, which
+  slows the slowest march found from 35,022 to 35,857 cycles.
 - A core reset that clears ``reg_ack`` inside the master's sampling window
   can let the master see an acknowledge that the port's own state misses; a
   master that still holds ``reg_req`` after the core reset then has the

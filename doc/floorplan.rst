@@ -532,13 +532,14 @@ location after global placement, as each level's own section describes.
 Planned size
 ------------
 
-.. figures from python3 flow/cell_counts.py (make runs) on the layouts of the release run of commit 0217f0c
+.. figures from python3 flow/cell_counts.py (make runs) on the layouts of run record "Function defects of release 1.3.1 and the new top layout"
 
 The requirements estimate about 68,000 placed instances for the whole block,
 about 13,000 cells for each partition and 16,000 for the top's own logic.
 The design as built is about 70% larger at the least number of ray-marcher
 lanes that the requirements accept (``RAY_LANES`` = 4), so we plan with the
-sizes counted on the layouts of the release run (commit 0217f0c). Counts are standard
+sizes counted on the layouts of the run record "Function defects of release
+1.3.1 and the new top layout". Counts are standard
 cells, without fill, decap cells and macros. The routed counts include the
 clock trees, repair, hold and antenna cells.
 
@@ -546,39 +547,41 @@ clock trees, repair, hold and antenna cells.
 level               synthesized  routed       copies routed, all copies
 =================== ============ ============ ====== ======================
 ``beam_partition``  10,106       14,223       4      56,892
-``imaging_engine``  40,329       55,257       1      55,257
-block               80,753                           112,149 and 18 SRAMs
+``imaging_engine``  43,946       59,684       1      59,684
+block               84,370                           116,576 and 18 SRAMs
 =================== ============ ============ ====== ======================
 
 The partition is near its estimate. The gap lies in the top's own logic, for
 two reasons:
 
-- The ray marcher takes 24,428 of the top's 40,329 synthesized cells. It
+- The ray marcher takes 28,259 of the top's 43,946 synthesized cells. It
   computes at the specification's widths (positions of 26 bits, times of 30
-  bits, 28-bit divisions) in four lanes with one shared refraction unit and a
-  record queue of two entries a lane. The tracker follows with 5,687,
-  compounding with 3,528 and the register port with 2,140. A cell counts
-  with the unit whose registers or memories its outputs reach through logic
-  alone, and 358 that reach more than one unit are counted apart.
-- From synthesis to the routed database the top grows by 14,928 cells (37%)
+  bits, 28-bit divisions) in four lanes with one shared refraction unit, a
+  record queue of two entries a lane and, for the deposition, a set of
+  written node columns for each node row and a look-ahead ray. The tracker
+  follows with 5,350, compounding with 3,518 and the register port with
+  2,137. A cell counts with the unit whose registers or memories its outputs
+  reach through logic alone, and 387 that reach more than one unit are
+  counted apart.
+- From synthesis to the routed database the top grows by 15,738 cells (36%)
   and the partition by 4,117 (41%), mostly in repair and hold buffers and
   the clock trees:
 
 =================================== ================== ==================
 cells added after synthesis         ``beam_partition`` ``imaging_engine``
 =================================== ================== ==================
-hold buffers and delay cells        359                1,853
-repair buffers                      2,794              5,980
-clock tree                          703                2,731
-logic remapped by repair            37                 3,325
-scan enable tree and scan outputs   169                1,190
+hold buffers and delay cells        359                1,584
+repair buffers                      2,794              6,412
+clock tree                          703                2,834
+logic remapped by repair            37                 3,836
+scan enable tree and scan outputs   169                1,313
 antenna diodes                      109                778
-repeaters on long routed nets       0                  654
+repeaters on long routed nets       0                  606
 lockup latches and their ties       4                  4
 =================================== ================== ==================
 
 Repair also removes or replaces synthesized cells, so the rows add up to
-more than the growth: 10,048 of the partition's synthesized cells and 38,742
+more than the growth: 10,048 of the partition's synthesized cells and 42,317
 of the top's remain in the routed databases. The added cells are known by
 the names that the flow's steps give them. The run record "Ray-marcher lanes
 and the cell count" measured about 5,500 synthesized cells for each further

@@ -355,6 +355,20 @@ the ten runs pass again with the figures and turnaround readings above
 build/bench_3``), in 48.7 s of simulation. The runs simulate the same time as
 before, and long_march, at 35,672, comes closest to the bound.
 
+On the RTL with the repairs of release 1.3.1 the twelve runs pass in the
+top's whole sign-off run of run record "Function defects of release 1.3.1 and
+the new top layout", in 57 s of simulation. The metal sweep stays at 16,399
+cycles, and the turnaround of each run is:
+
+=============== ========== =============== ========== =============== ==========
+run             turnaround run             turnaround run             turnaround
+=============== ========== =============== ========== =============== ==========
+workload        32,481     late_delays     32,458     long_march      34,838
+steep           34,448     config_change   33,568     resets          32,447
+empty_iface     32,865     node_row        32,073     stuck_valid     31,823
+saturation      32,394     crossing        31,768     late_shot       32,073
+=============== ========== =============== ========== =============== ==========
+
 The turnaround grew from 24,711 to 35,758 cycles with the ray marcher's
 shared refraction engine and was 34,452 cycles on 54d9e6b. With the record
 queue and the overlapped node interpolator it is 31,718 on the workload,
@@ -435,6 +449,10 @@ beam_partition  26 of 30       17 of 20       release run of commit fe577a5 (who
 beam_partition  26 of 30       17 of 20       clock-gated RTL of 049fc37 (``--only mutants``)
 beam_partition  26 of 30       17 of 20       whole sign-off with ``--record``, 97e33f6
 imaging_engine  26 of 30       19 of 20       whole sign-off with ``--record``, 97e33f6
+imaging_engine  25 of 30       19 of 20       RTL of 38c4449 (the repairs of release 1.3.1),
+                                              ``--only coverage,mutants``
+imaging_engine  26 of 30       19 of 20       whole sign-off with ``--record``, 117c2b5
+                                              (the long march's own bound)
 =============== ============== ============== ==========================================
 
 On the clock-gated RTL the top meets its bar of 26 of 30, and its pending
@@ -442,12 +460,12 @@ row is gone. The draw follows the RTL's text, so its survivors differ from
 the earlier ones, and they are named here by their place in the RTL. Each
 has the reason given below for the mutant of the same kind:
 
-- ``imaging_engine.sv:643``, ``g_part[0].spine_acq_done`` inverted (as
+- ``imaging_engine.sv:636``, ``g_part[0].spine_acq_done`` inverted (as
   top 1).
 - ``sync_bit.sv:14``, the second stage of the capture's toggle synchronizer
   in ``g_part[2]`` never reset, and ``tracker_fir.sv:47``, the FIR's
   ``envelope_valid`` never reset (as tops 15 and 21).
-- ``tracker.sv:251``, the tracker's fit count never reset (as top 16).
+- ``tracker.sv:257``, the tracker's fit count never reset (as top 16).
 - In control logic, ``compound.sv:86``, the value of ``collecting`` at a
   sweep start inverted (as top 97).
 
@@ -521,11 +539,14 @@ the same record taken before the reset. The first placement of the step, before
 the arming of the slow shot, also missed it, since the sample reset of that
 step cleared the capture.
 
-Top 4, element rays that take the refraction unit's long beat, is caught by
-the long_march run since a1736aa, both in the mutant check and on the
-hand-made copy above. Its march grows by about 1,400 to 1,800 cycles in each
-of the nine runs tried, and only long_march, the slowest case, then exceeds
-37,263.
+Top 4, element rays that take the refraction unit's long beat, grows the
+march by about 1,400 to 1,800 cycles in each of the runs tried. From a1736aa
+long_march, the slowest case, then exceeded 37,263. The deposition's repair
+made that case faster (34,838 cycles), so on the repaired RTL the mutant
+read 36,597 there in a scratch run with the change made by hand, and the
+draw's top 4 survived (25 of 30). The long march run now holds
+``TURNAROUND`` to 35,700, 2.5% over its own figure, and fails with the
+mutant; the whole sign-off run then catches it.
 
 The command proves each survivor under a CPU limit of 20 s, and that limit
 stays the same with ``patience = 10`` in the top's configuration. None of the
@@ -782,8 +803,9 @@ Gaps
   acknowledge.
 - A ``CTRL.run`` clear before a frame's first request is not run, since the
   documents do not say whether the water-only rebuild belongs to the frame.
-- The top's ten runs take longer than the 40 s that the sign-off command
-  asks for. In the release 1.1 run its note gave 54 s, and run one after
+- The top's twelve runs take longer than the 40 s that the sign-off command
+  asks for: 57 s in the whole run of run record "Function defects of release
+  1.3.1 and the new top layout". In the release 1.1 run its note gave 54 s, and run one after
   another on an idle machine they took 51.1 s, from 3.0 s (steep) to 7.7 s
   (resets) (run record "Release 1.1"). Shortening the idle waits on 2fcbf3f
   took the simulated time from 29.70 to 28.36 ms. About twelve full frames
@@ -793,19 +815,20 @@ Gaps
   run with seeds 2 to 5 outside the sign-off command and gave 8 and 6 edges
   each time.
 - No frame is run in test mode, since frames are not defined there.
-- The top's mutant check stays one short of its bar of 26 of 30, at 25. Of the
-  five survivors of the "all" draw, top 3 changes ``psum_data`` only between
-  beats and is proved equivalent on 54d9e6b, and tops 1, 15, 16 and 21 have
-  no consequence at the ports that the documents allow. They show only inside
+- The top's mutant check meets its bar of 26 of 30 exactly. Of the four
+  survivors of the "all" draw, tops 1, 15, 16 and 21 have no consequence at
+  the ports that the documents allow. They show only inside
   the design, where the mutant check's flattened netlist lets no check look
   (see the mutant check above). None of the seven top survivors is settled
   by a proof, since the command's proofs stop at 20 s of CPU and did not end
   in 1,800 s outside it.
-- Top 4 is caught by a bound that rests on the slowest march that a search
-  found, not on a derived one, and only in one run (long_march), by 185
-  cycles. A case whose march exceeds 35,011 cycles, though it meets the
-  requirement's 40,000, would fail its run. That is intended, since the
-  budget's basis would then be wrong.
+- Top 4 is caught only by the long march's own bound of 35,700 cycles, 2.5%
+  over the case's figure and 897 under the mutant's; a faster or slower
+  march of that case must move the bound with it. The generic bound still
+  rests on the locked bench's 35,011 cycles, while the specification's
+  slowest march found is now 35,857 (``shelf_refracted`` in the ray unit
+  bench), so a top-level case whose march lies between the two would fail
+  its run though it meets the budget.
 - A sample reset with the core clock stopped is not run. The core end of the
   capture would not see it, so its outcome is not the one that the interface
   document gives, and the rule that the clocks run for a reset's minimum
