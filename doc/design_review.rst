@@ -659,7 +659,9 @@ These were found by reasoning or by the unit engineers and are not fixed:
 - The tracked profile sags at its edge lines (1.5 rows shallow at line 0 on
   the crossing case's surface), which tilts the edge normals, and the slope
   across eight lines blurs changes of slope narrower than that; the four
-  lines at each edge take their neighbour's slope.
+  lines at each edge take their neighbour's slope. On the model's plain
+  surfaces 8 to 26% of the transmit times that a geometric ray has are left
+  without a path, against 4 to 9% on the true surface.
 - Where two ordered branches of a fold both bracket a node, the earlier in
   fan order writes it, which need not be the first arrival.
 - The written-column sets and the look-ahead ray add about 1,000 cells to
