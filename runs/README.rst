@@ -221,9 +221,9 @@ Generated from both routed levels and their views:
 CI steps
 --------
 
-``make ci`` runs the five steps in order from an empty build folder; the
+``make ci`` runs the six steps in order from an empty build folder; the
 durations below are from one run of ``.ci/run`` in a fresh clone with an empty
-home folder (commit 3cfbdf7), at 6 threads for the flow and 12 jobs for the
+home folder (commit 43a4e27), at 6 threads for the flow and 12 jobs for the
 sign-off command, with the machine otherwise idle. The flow step includes
 synthesis and placement of the partition. The early step routes the
 partition and writes its hand-off views, which the top's placement reads,
@@ -232,15 +232,17 @@ and synthesizes the top.
 ================ ======== ===================================================================
 step             time (s) what it checks
 ================ ======== ===================================================================
-``ci-signoff``   745      the sign-off's lock, design, bench, coverage and mutant checks of
-                          both levels (the top's mutants open, as the pending list says)
-``ci-flow``      4        the partition through global placement: unconstrained endpoints,
+``ci-units``     195      the reference model's tests and the unit benches of the top, the
+                          register port, the ray marcher, the tracker and the compound unit
+``ci-signoff``   641      the sign-off's lock, design, bench, coverage and mutant checks of
+                          both levels
+``ci-flow``      6        the partition through global placement: unconstrained endpoints,
                           names that match nothing, macro legality, supplies and every macro
                           supply pin reached
-``ci-equiv``     2        the netlist after global placement proved equal to the RTL (scan
+``ci-equiv``     3        the netlist after global placement proved equal to the RTL (scan
                           enable held low)
-``ci-early``     98       early sign-off of the placed partition and of the synthesized top
-``ci-floorplan`` 18       both placed levels held to the floorplan and scan targets; this
+``ci-early``     104      early sign-off of the placed partition and of the synthesized top
+``ci-floorplan`` 39       both placed levels held to the floorplan and scan targets; this
                           step places the top
-all              867
+all              988
 ================ ======== ===================================================================
