@@ -671,6 +671,10 @@ These were found by reasoning or by the unit engineers and are not fixed:
   can let the master see an acknowledge that the port's own state misses; a
   master that still holds ``reg_req`` after the core reset then has the
   access carried out again.
+- The register access bounds need the two crossings of an access to take
+  under 6.5 ns together (1.65 ns in the current layout). The constraints
+  allow 8 ns each, and no check holds their sum, so a later layout could add
+  an edge unnoticed.
 - In the partition's capture, the core or sample reset clears the sample
   end's toggle and status synchronizers asynchronously while core-reset-only
   registers sample them. A sample-domain reset with skew can give one extra

@@ -75,9 +75,13 @@ is high. The engine carries out the access in the core domain and then raises
 and the engine lowers ``reg_ack`` on the first ``clk_reg`` edge that samples
 ``reg_req`` low. At the specified clocks, counted from the first ``clk_reg``
 edge that samples ``reg_req`` high to the first that samples ``reg_ack`` high,
-an access takes at most 5 edges, and the first access after the release of
-``rst_reg_n``, ``rst_core_n`` or both at most 7. ``reg_rdata`` is zero for a
-write and between accesses.
+an access takes at most 5 edges, or 7 when it meets the configuration send at a
+frame start, and the first access after the release of ``rst_reg_n``,
+``rst_core_n`` or both at most 7, or 9 when it meets that send. The send holds
+accesses for 6 ``clk_core`` cycles, which moves the acknowledge by up to two
+edges. After a release of ``rst_core_n`` no frame runs before ``CTRL.run`` is
+written, so only the first access after ``rst_reg_n`` alone can meet it.
+``reg_rdata`` is zero for a write and between accesses.
 
 Partition ports
 ---------------

@@ -67,7 +67,7 @@ Common conventions
   several nanoseconds of slack, while the read itself takes 6.45 of the 8.33 ns
   and leaves no room for a multiplexer between the SRAM and its register.
 - ``frame_seq`` holds register accesses (``config_hold``) while it copies the
-  shadow registers and sends the weights and aperture at a frame start, five
+  shadow registers and sends the weights and aperture at a frame start, six
   cycles, so that a frame never starts on half of a write.
 
 Top-level memory ownership
