@@ -45,7 +45,7 @@ echo "units: $units" > $out/units.txt
 # every run starts from a random state, seeded from SEED
 status=0
 for config in stand_ins units; do
-  tests="registers frames timeout fault resets"
+  tests="registers frames timeout record_timeout fault resets"
   [ $config = units ] && tests="$tests case"
   for test in $tests; do
     log=$out/${config}_$test.log

@@ -215,6 +215,7 @@ module top_tb;
   int   fires         = 0;
   int   records_begun = 0;
   int   requests      = 0;
+  int   ack_delays [$];              // delays of the next shots, then random ones
   logic [3:0] angles_requested [$];
 
   always @(posedge clk_core) begin
@@ -233,7 +234,10 @@ module top_tb;
       if (ack_count >= 3) begin
         shot_ack  <= 1'b0;
         ack_count <= 0;
-        ack_delay <= $urandom_range(0, ack_delay_max);
+        if (ack_delays.size() > 0)
+          ack_delay <= ack_delays.pop_front();
+        else
+          ack_delay <= $urandom_range(0, ack_delay_max);
       end else
         ack_count <= ack_count + 1;
     end
@@ -244,6 +248,7 @@ module top_tb;
   int record_left = 0;
   int record_gap  = 0;
   int record_length = 0;
+  time sample_1023_time = 0;           // when sample 1,023 of a record is sent
   bit case_records = 1'b0;
   logic [191:0] records [65536];
 
@@ -253,6 +258,8 @@ module top_tb;
     else
       sample_data <= {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
     if (record_left > 0) begin
+      if (record_length - record_left == 1023)
+        sample_1023_time = $time;
       sample_valid <= 1'b1;
       record_left  <= record_left - 1;
       record_gap   <= 4;
@@ -273,6 +280,8 @@ module top_tb;
   logic prev_ack = 1'b0;
   logic [3:0] prev_angle = '0;
   int   core_reset_seen = 0;           // cycles since the last core reset
+  time  request_rise_time = 0;         // the edges at which shot_req and shot_ack last rose
+  time  ack_rise_time = 0;
 
   always @(posedge clk_core) begin
     core_reset_seen <= rst_core_n ? core_reset_seen + 1 : 0;
@@ -280,8 +289,11 @@ module top_tb;
       ;
     else if (!rst_core_n && (shot_req || line_valid))
       fail("shot_req or line_valid high during a core reset");
+    if (shot_ack && !prev_ack)
+      ack_rise_time = $time;
     if (monitors_on && shot_req && !prev_req) begin
       requests++;
+      request_rise_time = $time;
       angles_requested.push_back(shot_angle);
       if (shot_ack)
         fail("shot request while shot_ack is still high");
@@ -731,6 +743,136 @@ module top_tb;
     reg_check(STATUS, 32'h0001_0000, "STATUS after a good frame");
   endtask
 
+  // The record timeout counts from the shot request, and the guard after a
+  // timeout from the acknowledge (Specification, "Acquisition"; Interface,
+  // "Where requests meet").
+  localparam int CORE_PERIOD_PS = CORE_HIGH_PS + CORE_LOW_PS;
+  localparam int RECORD_T       = 4200;
+  localparam int GUARD_T        = 2000;
+
+  // timeouts whose acknowledge came in the same cycle (a cover of the sweep below)
+  int timeout_meets_ack = 0;
+
+  always @(posedge clk_core) begin
+    if (rst_core_n && dut.u_frame_seq.acq_state == 3'd2 && dut.u_frame_seq.shot_ack_q &&
+        dut.u_frame_seq.acq_error)
+      timeout_meets_ack++;
+  end
+
+  function automatic int cycles_between(time earlier, time later);
+    return int'((later - earlier) / CORE_PERIOD_PS);
+  endfunction
+
+  task automatic wait_request(int limit_cycles, output time rise);
+    int count_before = requests;
+    int waited = 0;
+    while (requests == count_before && waited < limit_cycles) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (requests == count_before)
+      fail($sformatf("no shot request in %0d cycles", limit_cycles));
+    rise = request_rise_time;
+  endtask
+
+  task automatic wait_sample_1023(time after, int limit_cycles, output time sent);
+    int waited = 0;
+    while (sample_1023_time <= after && waited < limit_cycles) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (sample_1023_time <= after)
+      fail("sample 1,023 of the record not sent");
+    sent = sample_1023_time;
+  endtask
+
+  task automatic test_record_timeout();
+    time request;
+    time sent;
+    int  late;
+    int  lines_before;
+    int  gap;
+    int  gap_min = 1 << 30;
+
+    // A record whose sample 1,023 comes about 3,700 cycles after the request
+    // and 3,100 after the acknowledge: inside a RECORD_TIMEOUT of 4,200, so
+    // the frame is streamed.
+    reset_all();
+    load_configuration(64'h0);
+    reg_wr(RECORD_TIMEOUT, 32'(RECORD_T));
+    ack_delays.delete();
+    ack_delay_max = 40;
+    ack_delay     = 600;
+    reg_wr(CTRL, 32'd1);
+    wait_request(100000, request);
+    reg_wr(CTRL, 32'd0);
+    wait_sample_1023(request, 20000, sent);
+    late = cycles_between(request, sent);
+    $display("record with the acknowledge 600 cycles after the request: sample 1,023 at %0d cycles",
+             late);
+    expect_eq("sample 1,023 well inside the timeout after the request", late < RECORD_T - 300, 1);
+    wait_frames(1, 400000);
+    wait_idle(100000);
+    reg_check(STATUS, 32'h0001_0000, "STATUS after a record inside the timeout");
+    expect_eq("lines of a record inside the timeout", lines, 32);
+
+    // The same record with the acknowledge about 2,500 cycles after the
+    // request: its sample 1,023 comes about 5,600 cycles after the request
+    // and 3,100 after the acknowledge. The timeout counts from the request,
+    // so the frame is abandoned and nothing of it is streamed.
+    ack_delay = 2500;
+    reg_wr(CTRL, 32'd1);
+    wait_request(100000, request);
+    reg_wr(CTRL, 32'd0);
+    wait_sample_1023(request, 20000, sent);
+    late = cycles_between(request, sent);
+    $display("record with the acknowledge 2,500 cycles after the request: sample 1,023 at %0d cycles",
+             late);
+    expect_eq("sample 1,023 well past the timeout after the request", late > RECORD_T + 300, 1);
+    expect_eq("sample 1,023 well inside the timeout after the acknowledge",
+              cycles_between(ack_rise_time, sent) < RECORD_T - 300, 1);
+    wait_idle(100000);
+    reg_check(STATUS, 32'h0001_0002, "STATUS after a record late after the request");
+    expect_eq("lines of a frame whose record ended after the timeout", lines, 32);
+
+    // No records, and the pulser's delay for the first shot of each frame
+    // stepped from 1,994 to 2,002 cycles, so that the timeout comes before
+    // the acknowledge, in its cycle and after it. Each frame is abandoned,
+    // and the next one requests no shot until RECORD_TIMEOUT cycles after
+    // the acknowledge.
+    reset_all();
+    load_configuration(64'h0);
+    reg_wr(RECORD_TIMEOUT, 32'(GUARD_T));
+    records_on = 1'b0;
+    ack_delays.delete();
+    ack_delay = GUARD_T - 6;
+    for (int d = GUARD_T - 5; d <= GUARD_T + 2; d++)
+      ack_delays.push_back(d);
+    timeout_meets_ack = 0;
+    lines_before = lines;
+    reg_wr(CTRL, 32'd1);
+    for (int shot = 0; shot < 9; shot++) begin
+      wait_request(100000, request);
+      if (shot > 0) begin
+        gap = cycles_between(ack_rise_time, request);
+        if (gap < gap_min)
+          gap_min = gap;
+        expect_eq($sformatf("%0d cycles from acknowledge %0d to the next request, at least %0d",
+                            gap, shot - 1, GUARD_T), gap >= GUARD_T, 1);
+      end
+      if (shot == 8)
+        reg_wr(CTRL, 32'd0);
+    end
+    wait_idle(100000);
+    $display("timeouts in the cycle that took their acknowledge: %0d of 9; shortest acknowledge to next request %0d cycles",
+             timeout_meets_ack, gap_min);
+    expect_eq("the sweep met a timeout with its acknowledge", timeout_meets_ack > 0, 1);
+    reg_check(STATUS, 32'h0000_0002, "STATUS after nine timeouts");
+    expect_eq("lines of abandoned frames", lines - lines_before, 0);
+    expect_eq("shot handshake completed", shot_req || shot_ack, 0);
+    records_on = 1'b1;
+  endtask
+
   // Sample-domain reset during a capture, and outside one.
   task automatic test_sample_fault();
     logic [31:0] rdata;
@@ -1039,6 +1181,7 @@ module top_tb;
       "registers": test_registers();
       "frames":    test_frames();
       "timeout":   test_timeout();
+      "record_timeout": test_record_timeout();
       "fault":     test_sample_fault();
       "resets":    test_resets();
       "case":      test_case_frames();
