@@ -777,6 +777,60 @@ disarm taken as a fault, the grid read granted during a write, register writes
 taken into the grid, row bit 1 low, a pending start kept, done at word 255)
 each failed a run.
 
+Top unit bench
+--------------
+
+``tests/unit/top`` drives ``imaging_engine`` at its ports with a pulser, a
+sample source and a line sink of its own. It is built twice, on stand-ins of
+the six units and on their RTL, and each run starts from a random state
+(seed 7). ``make ci`` runs it in its unit step. Most checks are at the ports;
+a few read the sequencer's state or the partitions' registers.
+
+===================== ======================================================================
+``+test=``            what it runs
+===================== ======================================================================
+``registers``         every register against the vectors of ``reg_golden.py``, and a
+                      ``STATUS`` bit cleared in the cycle that the engine sets it
+``frames``            three frames: a rebuild after reset, a table word rejected in a
+                      frame, a new row time for the next frame, a stream stalled into the
+                      next frame and ``CTRL.run`` cleared in the last; shot angles and
+                      memory phases of every frame
+``timeout``           a record that never comes, acknowledged after its timeout: frame
+                      abandoned, ``STATUS.timeout``, no shot for 1,000 cycles after the
+                      next frame's start, then a good frame
+``record_timeout``    the record timeout counted from the shot request, and the guard
+                      after a timeout that meets its acknowledge counted from that
+                      acknowledge (below)
+``fault``             a sample-domain reset during a capture and one outside a capture
+``resets``            a core reset at each of 36 offsets in a write, a port reset at 48,
+                      no replay after a core reset, a sample reset alone, a core reset in
+                      mid-handshake and in mid-line, all three together, then a frame
+``case``              the workload case's frames through the units' RTL, word for word
+                      against the model (RTL build only)
+===================== ======================================================================
+
+The ``record_timeout`` run has ``RECORD_TIMEOUT`` at 4,200 cycles. With the
+first shot acknowledged 600 cycles after its request, sample 1,023 of the
+record is sent 3,674 cycles after the request and the frame is streamed
+(32 lines, ``STATUS`` 0x0001_0000). With the acknowledge 2,500 cycles after
+the request, sample 1,023 comes 5,573 cycles after the request (5,572 on
+the RTL build) but inside 4,200 after the acknowledge, and the frame must be
+abandoned with ``STATUS.timeout`` and no line. Then, with ``RECORD_TIMEOUT``
+at 2,000 and no records, nine frames each end at their first shot, whose
+acknowledge the pulser delays by 1,994 to 2,002 cycles, so that the timeout
+falls before the acknowledge, in its cycle (one of the nine, counted from the
+sequencer's state as a cover that must be reached) and after it. Each next
+request must come at least 2,000 cycles after the last acknowledge; the
+shortest is 2,023 cycles (2,024 on the RTL build). The run passes on both
+builds with seeds 1 to 5. A copy of the sequencer outside the repository
+that clears the record count on an acknowledge without an error, instead of
+with one, fails it on both builds: the late record's frame is not
+abandoned (``STATUS`` reads 0x0001_0001, busy with no timeout, for
+0x0001_0002), and a frame requests its
+shot 38 cycles after the last acknowledge (41 on the RTL build). The
+sign-off command's bench, coverage and mutant checks do not run this bench;
+they run the top-level testbench alone.
+
 RTL and netlist equivalence
 ---------------------------
 
